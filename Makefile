@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# Makefile : build targets of Hasselt-PAQ
+# ----------------------------------------------------------------------------
+
+THREADS       ?= 4
+PYTHON        ?= python3
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+FLOW_WORK     := $(CURDIR)/build/flow
+PLATFORM_COPY := $(CURDIR)/build/platform/asap7
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/paq/base
+FLOW_OBJECTS  := $(FLOW_WORK)/objects/asap7/paq/base
+
+# The platform sets DONT_USE_CELLS after the design settings, so the
+# list is given on the command line. DFFHQx4 is added because it has no
+# scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(FLOW_WORK) \
+        NUM_CORES=$(THREADS) \
+        DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: tech synth floorplan place check-floorplan
+
+tech: $(PLATFORM_COPY)/config.mk
+
+$(PLATFORM_COPY)/config.mk: flow/tech/make_tech.py
+	$(PYTHON) flow/tech/make_tech.py --output $(PLATFORM_COPY)
+
+synth: tech
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+floorplan: tech
+	@test -f $(FLOW_RESULTS)/1_synth.odb || { echo "floorplan: no 1_synth.odb, run make synth first"; exit 1; }
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+
+place: tech
+	@test -f $(FLOW_RESULTS)/2_floorplan.odb || { echo "place: no 2_floorplan.odb, run make floorplan first"; exit 1; }
+	$(ORFS) clean_place
+	$(ORFS) do-place
+
+check-floorplan:
+	$(ORFS) vars
+	openroad -python -no_init -exit flow/scripts/check_floorplan.py \
+	    --odb $(FLOW_RESULTS)/3_place.odb --vars $(FLOW_OBJECTS)/vars.sh

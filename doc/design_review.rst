@@ -1,0 +1,146 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan
+.. ----------------------------------------------------------------------------
+
+=============================
+Hasselt-PAQ Design Review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was shown
+with a failing case. The table gives the case, its severity, the fix that is
+now in the specification, and the bench run or flow run that covers it. Bench
+runs are named by their plusargs (see the verification plan).
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Frame N+1 starts while frame N is solved, so one set of settings would
+       serve both frames and a commit in mid-solve would change the clamps
+       between passes.
+     - high
+     - Settings and the three QPs are copied into a frame context at each
+       start of frame. The solver takes its own copy (specification 5.2).
+     - bench ``test=context``
+   * - R2
+     - After a core reset with staggered streams, discarding to the next start
+       of frame pairs source N+2 with trials N+1 for ever.
+     - high
+     - The frame number travels in ``tuser[4:1]``. Streams that are behind
+       discard one more frame (specification 5.3).
+     - bench ``test=realign``
+   * - R3
+     - Toggle crossings misfire when one domain is reset alone, and a commit
+       has no acknowledge.
+     - high
+     - Four-phase request and acknowledge on levels. A domain in reset holds
+       both low, and crossing data is held without reset (specification 7.3).
+     - bench ``test=resets`` (several seeds)
+   * - R4
+     - A two-stage synchronizer on ``HRESETn`` drops the first AHB transfer
+       after the reset is released.
+     - high
+     - ``HRESETn`` is used directly as a synchronous reset on the host side
+       (specification 7.2).
+     - bench ``test=resets``
+   * - R5
+     - With threshold 0 a flat block divides by zero, and a coarser trial that
+       scores better gets a slope of the wrong sign.
+     - medium
+     - A block is insensitive when ``q_a - q_b`` is at most the threshold
+       (signed, inclusive), and QP_b not above QP_a is a framing error
+       (specification 3.4, 5.3).
+     - model tests, bench ``test=quality``
+   * - R6
+     - The sustained frame period was hidden, since ingest was measured only
+       on a frame with a free map.
+     - medium
+     - The bench also prints ``frame_cycles``, and a locked goal holds it to
+       the ingest time plus 3,500 cycles.
+     - bench ``test=workload``, sign-off goals
+   * - R7
+     - A 12 um bank channel leaves too little room for two lanes and the hold
+       buffers.
+     - medium
+     - Channels of 20 um. A row of four banks is about 107 um wide.
+     - placement run (density map, ``signoff run --early`` taps)
+   * - R8
+     - The grid is fed only at the die edges, and a drop check fed along every
+       M7 strap would read almost nothing.
+     - high
+     - Supply pins at the strap ends on all four edges, ``power.sources`` at
+       those points, bank rows flush with the north and south edges.
+     - ``signoff run --only power,ir`` on the routed block
+   * - R9
+     - A mirrored copy cannot keep both the M5 pins and the reserved M7 tracks
+       on the chip's grids.
+     - medium
+     - Both engines are placed unmirrored (R0). The integration notes give the
+       origin grid.
+     - integration notes, reservation check on the LEF abstract
+   * - R10
+     - The locked cell count was read as a ceiling of 75,000.
+     - none
+     - The locked setting is 100,000, so the size check allows 150,000. The
+       first synthesis sets ``LANES``.
+     - first synthesis count in the run table
+
+2 Second review
+===============
+
+A second review of the plan found the cases below. Each that held is now
+settled in the specification and the reference model.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The map was released at the last read of the output pass, so a stalled
+       output could see its records overwritten by the next frame.
+     - high
+     - A frame owns the map until its last offset beat is accepted
+       (specification 4.3).
+     - bench ``test=geometry`` (random ``m_ofs_tready`` with back-to-back
+       frames)
+   * - S2
+     - Signals on M7 run beside reserved tracks that the top fills with
+       feedthroughs, and the block's extraction does not see them.
+     - medium
+     - Open. Timing with wires on every reserved track is not yet run.
+     - not yet covered
+   * - S3
+     - No tested target may give a non-negative sum, or every sum may be
+       positive, so the final target is undefined or not rate neutral.
+     - medium
+     - Such frames are sent as all-zero offsets with a no-fit flag in the
+       summary (specification 3.7).
+     - model tests, bench ``test=geometry`` (no-fit frames)
+   * - S4
+     - After a frame-number mismatch every stream discarded to its next start,
+       which lost an intact frame and answered only one of two missing ones.
+     - high
+     - Only streams that are behind discard. One error frame is sent for each
+       skipped frame number, in order (specification 5.3).
+     - bench ``test=realign``
+   * - S5
+     - The settings in force after a core reset alone were not defined.
+     - medium
+     - A core reset clears the committed settings and settings-valid, and every
+       ``tready`` stays low until a commit completes (specification 7.2).
+     - bench ``test=resets``

@@ -1,0 +1,465 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst : Hasselt-PAQ engine specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Hasselt-PAQ Quality Lookahead Engine
+=====================================
+
+1 Overview
+==========
+
+Hasselt-PAQ is the perceptual quality lookahead engine of a broadcast
+encoder. The encoder chip has two encode pipes with one engine each, so the
+engine is one hard block (level ``paq``) that is placed twice.
+
+For each frame the engine receives quarter-resolution source luma and two trial
+reconstructions of it, coded at QP_a and QP_b. It measures the structural
+similarity (SSIM) of every 16x16 block at both QPs and returns one signed QP
+offset per block. The offsets are chosen so that every block reaches one common
+quality target while the mean offset of the frame stays rate neutral.
+
+The block is closed flat on ASAP7 with seven metal layers (M1 to M7). The core
+clock runs at 1.0 GHz at the SS corner (0.63 V, 100 C). The AHB-Lite fabric
+clock runs at 400 MHz and is asynchronous to the core clock.
+
+1.1 Units
+---------
+
+The engine contains the units below. Sizes are given for eight ingest lanes.
+
+==========  =================================================================  =============================
+Unit        Function                                                           Memories
+==========  =================================================================  =============================
+ingest      three stream slaves with two-entry skid buffers, beat join,        none
+            framing checks, frame context
+moment      per-lane moments, lane adder trees, segment pre-accumulator,        four fakeregfile_64x64
+            column read-modify-write
+similarity  SSIM at both QPs, masking bias, QP slope, record packing           none
+map         eight banks interleaved by block                                   eight fakeram_256x64
+solver      eight lanes, lane-sum tree, bisection, target fan-out, packer      none
+summary     16-entry ring of 64-bit per-frame summaries                         flip-flops
+host        AHB-Lite slave, register file, clock-domain crossings, interrupt   none
+==========  =================================================================  =============================
+
+The ingest lane count is the parameter ``LANES`` of module ``paq``. Its legal
+values are 4 and 8, because it must divide the eight pixels of a stream beat
+and the 16 pixels of a block row. With eight lanes a beat is consumed every
+cycle. With four lanes a beat is consumed every second cycle.
+
+2 Frame format and geometry
+===========================
+
+A frame is ``cols`` block columns wide (64 to 1,024 pixels, so ``cols`` is 4 to
+64) and ``lines`` lines high. Blocks are numbered in raster order. The frame
+has ``rows = ceil(lines / 16)`` block rows and ``blocks = cols * rows`` blocks,
+at most 2,048. The last block row holds ``lines - 16 * (rows - 1)`` lines when
+``lines`` is not a multiple of 16, and its blocks are partial blocks. A block
+of ``h`` lines has ``N = 16 * h`` pixels.
+
+A stream beat carries eight 8-bit pixels of one line, pixel 0 (leftmost) in
+bits 7:0. A line is ``2 * cols`` beats. A frame is ``2 * cols * lines`` beats
+on each stream.
+
+The settings are legal when all of the following hold. A commit of illegal
+settings leaves the core without valid settings (section 7.3).
+
+* 4 <= ``cols`` <= 64 and 1 <= ``lines`` and ``blocks`` <= 2048
+* ``ofs_min`` <= ``ofs_max`` (signed)
+* ``target_lo`` <= ``target_hi``
+
+3 Arithmetic
+============
+
+All arithmetic is on integers. Quality values are in Q2.14 (16,384 is 1.0).
+``floor`` rounds toward minus infinity, ``>>>`` is an arithmetic right shift
+and ``msb(x)`` is the bit position of the leading one of ``x``
+(``msb(0) = 0``).
+
+3.1 Moments
+-----------
+
+For every block the moment unit forms the eight sums below over the block's
+``N`` pixels, where ``s`` is the source pixel and ``a`` and ``b`` are the pixels
+of the QP_a and QP_b trials. The sums are exact.
+
+======  ===============  =====
+Sum     Definition       Bits
+======  ===============  =====
+Ss      sum of s         16
+Sa      sum of a         16
+Sb      sum of b         16
+Sss     sum of s * s     24
+Saa     sum of a * a     24
+Sbb     sum of b * b     24
+Ssa     sum of s * a     24
+Ssb     sum of s * b     24
+======  ===============  =====
+
+3.2 Structural similarity
+-------------------------
+
+The SSIM constants are C1 = 6.5 and C2 = 58.5 (K1 = 0.01 and K2 = 0.03 at 8
+bits, rounded to a half so that twice each is an integer). With ``M = N * N``
+and, for each trial ``t`` in {a, b}, the sums St, Stt and Sst:
+
+.. code-block:: text
+
+   Lnum_t  = 4 * Ss * St + 13 * M
+   Lden_t  = 2 * (Ss * Ss + St * St) + 13 * M
+   Cnum_t  = 4 * (N * Sst - Ss * St) + 117 * M              (signed)
+   Cden_t  = 2 * (N * Sss - Ss * Ss + N * Stt - St * St) + 117 * M
+   l_t     = floor(Lnum_t * 2^15 / Lden_t)                  (0 to 32,768)
+   c_t     = sign(Cnum_t) * floor(|Cnum_t| * 2^15 / Cden_t) (-32,768 to 32,768)
+   q_t     = (l_t * c_t) >>> 16                             (-16,384 to 16,384)
+
+``c_t`` truncates toward zero. ``q_t`` is the SSIM of the block at trial ``t``
+in Q2.14.
+
+3.3 Masking bias
+----------------
+
+Busy blocks hide distortion, so their quality target is lowered by a bias that
+grows with the source variance:
+
+.. code-block:: text
+
+   V     = N * Sss - Ss * Ss                  (N * N times the variance)
+   m     = max(0, msb(V) - msb(M))
+   bias  = m * mask_strength                  (13 bits)
+
+3.4 Slope and insensitive blocks
+--------------------------------
+
+With ``dq = QP_b - QP_a`` (1 to 255) and the quality drop ``r = q_a - q_b``,
+a block is insensitive when ``r <= threshold`` (signed comparison, threshold 0
+to 32,767). Equal qualities and a coarser trial that scores better are both
+insensitive, so the divisor below is always at least 1.
+
+.. code-block:: text
+
+   slope = floor(dq * 2^16 / r)     sensitive blocks, 0 to 16,711,680 (24 bits)
+   slope = 0                        insensitive blocks
+
+``slope`` is the QP increase per unit of quality drop, times 2^16 / 2^14.
+
+3.5 Record
+----------
+
+Block ``k`` is written as one 64-bit record to bank ``k mod 8`` at address
+``k div 8``.
+
+=======  ===========  ================================================
+Bits     Field        Meaning
+=======  ===========  ================================================
+15:0     q_a          quality at QP_a, Q2.14, signed
+39:16    slope        section 3.4
+52:40    bias         section 3.3
+53       insensitive  section 3.4
+54       partial      block of fewer than 16 lines
+55       valid        1 for every written record
+63:56    zero
+=======  ===========  ================================================
+
+3.6 Lane prediction
+-------------------
+
+At target ``T`` (15 bits, Q2.14) the offset of a block is predicted from its
+record and the frame context. ``base = QP_a - QP_base`` is signed (-255 to
+255).
+
+.. code-block:: text
+
+   insensitive:   o = ofs_max
+   otherwise:     d = q_a + bias - T                          (signed 17 bits)
+                  v = (base * 2^16 + slope * d + 2^15) >>> 16 (round half up)
+                  o = min(max(v, ofs_min), ofs_max)
+   block index >= blocks:   o = 0
+
+The quality of a block falls as its QP rises, so a higher target gives a lower
+or equal offset for every block, and the frame's offset sum falls as the target
+rises.
+
+3.7 Bisection and final target
+------------------------------
+
+The solver runs twelve passes. Each pass predicts every block at one target and
+adds the offsets into the pass sum ``S(t)`` (signed, 20 bits).
+
+.. code-block:: text
+
+   lo = target_lo ; hi = target_hi ; found = 0 ; all_positive = 1
+   for pass in 0 .. 11:
+       t = (lo + hi) >> 1
+       if S(t) >= 0:  best = t ; found = 1 ; lo = t
+       else:          hi = t
+       if S(t) <= 0:  all_positive = 0
+
+The final target is ``best``, the highest tested target whose offset sum is not
+negative, so the frame never spends more than its base rate. Two outcomes have
+no rate-neutral target in the range, and the frame is then sent as all-zero
+offsets with a flag in its summary:
+
+* no-fit low: every sum is negative (``found = 0``)
+* no-fit high: every sum is positive (``all_positive = 1``)
+
+Otherwise the output pass predicts every block at ``best`` and sends the
+offsets.
+
+4 Frame timing
+==============
+
+4.1 Ingest
+----------
+
+A beat advances when all three skid buffers hold one. The moment unit forms
+the eight products of each lane's pixels, adds them over the lanes, and
+pre-accumulates the ``16 / LANES`` cycles of one block row segment (16
+pixels). The segment is then added into the column accumulator entry of its
+block column. The first line of a block row writes the entry instead of adding
+to it. A column is revisited after ``cols`` segments, which is at least eight
+cycles, and the read-modify-write takes four.
+
+On the last line of a block row each read-modify-write result is final and is
+passed to the similarity unit, one block every ``16 / LANES`` cycles. The
+similarity unit has the same initiation interval and writes one record per
+block.
+
+Ingest of a 960x540 frame takes ``2 * 60 * 540 = 64,800`` cycles at eight lanes
+and 129,600 at four, with all sources valid and a free map.
+
+4.2 Solve
+---------
+
+The solver starts in the cycle after the frame's last record is written. Each
+pass reads addresses 0 to ``ceil(blocks / 8) - 1`` in all eight banks at once,
+one address a cycle. Lane ``i`` predicts block ``8 * address + i``. The
+lane-sum tree adds the eight offsets and the pass accumulator adds them over
+the pass. The target loop is fixed at the stages below, eight cycles from the
+last read of one pass to the first read of the next.
+
+=====  ========================================================================
+Edge   Stage
+=====  ========================================================================
+0      last map read of the pass issues
+1      read data registered in the lane
+2      target difference ``d``
+3, 4   multiply by the slope, two stages
+5      add the base, round, clamp
+6      lane-sum tree root
+7      pass accumulator
+8      bisection step, new target in the central register, first read issues
+9      new target registered in every lane
+=====  ========================================================================
+
+The first read of a pass issues one cycle before the new target reaches the
+lanes, because reads do not depend on the target. An output pass follows the
+twelve bisection passes. It reads the map once more and sends eight offsets per
+beat. A pass of ``n`` addresses takes ``n + 7`` cycles, because the next
+pass's first read issues eight edges after the last read of the one before. At
+2,040 blocks a solve takes ``12 * (255 + 7) + 255`` cycles plus the output
+pipeline, start and drain, about 3,410 cycles, against the limit of 3,500 with
+the output sink always ready.
+
+4.3 Map hand-over
+-----------------
+
+The map is the only storage shared between frames. A frame owns the map from
+its first record write until its last offset beat is accepted on ``m_ofs``.
+The next frame's first record write waits until then, so a stalled output never
+sees its records overwritten and the solver never starts a frame while it still
+holds beats of the one before. The wait is enforced at the join: the first beat
+of the line that completes the first block row of a frame (line
+``min(15, lines - 1)``) is accepted only when the map is free and no earlier
+frame still has records in flight. Every ``tready`` is low while the join
+waits. Later block rows never wait.
+
+At 960x540 the next frame's first block row completes about 1,800 cycles after
+its first beat, so the inputs stall for about 1,700 cycles per frame and a
+sustained frame takes about 66,500 cycles.
+
+5 Streams
+=========
+
+5.1 Input streams
+-----------------
+
+The three input streams ``s_src``, ``s_rec0`` (trial at QP_a) and ``s_rec1``
+(trial at QP_b) are AXI4-Stream slaves. Their sideband fields are listed below.
+
+===========  ============================================================
+Field        Meaning
+===========  ============================================================
+tlast        last beat of a line
+tuser[0]     first beat of a frame (start of frame)
+tuser[4:1]   frame number modulo 16, on every beat
+tuser[12:5]  the stream's QP on the first beat of a frame (QP_base on
+             s_src, QP_a on s_rec0, QP_b on s_rec1), ignored elsewhere
+===========  ============================================================
+
+Every ``tready`` comes from a flip-flop. It is low while the core is in reset,
+while the core has no valid settings, and while the join waits for the map.
+A skid buffer accepts a beat when it has a free entry.
+
+5.2 Frame context
+-----------------
+
+The settings (geometry, threshold, clamps, target range and masking strength)
+and the three QPs are copied into a frame context when a frame's first beat
+is joined. The context travels with the frame through the moment and
+similarity units, and the solver takes its own copy when the frame's solve
+starts. A commit therefore takes effect at the next start of frame, and a frame
+being solved never sees the next frame's settings.
+
+5.3 Framing
+-----------
+
+The join checks every joined beat against the frame context. A frame is
+broken by any of the following, and the sticky framing-error bit is set:
+
+* a start-of-frame beat on any stream before the configured line count is
+  complete (the start-of-frame beat is kept as the start of the next frame)
+* ``tlast`` on a beat other than the last of a line, or missing on the last
+* QP_b not above QP_a on the first beat
+
+A broken frame is ended at once. Each stream discards its beats up to its next
+start-of-frame beat, and the frame is answered in order by an error frame:
+``ceil(blocks / 8)`` beats of all-zero offsets with ``tuser[1]`` set, and a
+summary with its error bit set.
+
+Between frames the join waits for a start-of-frame beat at the head of every
+stream. A head beat that is not a start of frame is discarded (and sets the
+sticky bit). When all three heads are starts of frame, their frame numbers are
+compared. Frame number ``x`` is ahead of ``y`` when ``(x - y) mod 16`` is 1 to
+7. Each stream whose number some other stream is ahead of discards its
+start-of-frame beat and the rest of that frame, and the others keep theirs.
+This repeats until the three numbers are equal, and the frame then starts. A
+mismatch sets the sticky bit.
+
+When a frame starts, every frame number between the last frame answered and
+the new one is answered first by one error frame, in order, with the geometry
+of the settings in force. After a core reset no frame has been answered, and
+no error frame is sent for the first frame that starts.
+
+5.4 Offset stream
+-----------------
+
+``m_ofs`` is an AXI4-Stream master. Beat ``j`` of a frame carries the offsets
+of blocks ``8 * j`` to ``8 * j + 7``, block ``8 * j + i`` in bits
+``8 * i + 7`` to ``8 * i`` as a signed byte. Lanes past the last block carry
+zero. A frame has ``ceil(blocks / 8)`` beats. Once ``tvalid`` is high, the beat
+is held until ``tready`` is high.
+
+============  ===============================================
+Field         Meaning
+============  ===============================================
+tlast         last beat of a frame
+tuser[0]      first beat of a frame
+tuser[1]      error frame (framing error or skipped frame)
+tuser[5:2]    frame number
+============  ===============================================
+
+6 Summary ring
+==============
+
+When a frame's last offset beat is accepted, a 64-bit summary is written to
+entry ``frame number`` of a 16-entry ring, and a frame-done event goes to the
+host.
+
+=======  ============  ==============================================
+Bits     Field         Meaning
+=======  ============  ==============================================
+3:0      frame         frame number
+4        error         error frame
+5        nofit_low     every sum negative
+6        nofit_high    every sum positive
+7        zero
+22:8     target        final target (0 for no-fit and error frames)
+34:23    blocks        block count
+54:35    sum           offset sum sent (signed)
+63:55    zero
+=======  ============  ==============================================
+
+7 Clocks, resets and crossings
+==============================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+=======  ======  ============  =============  ====================
+Clock    Port    Period func   Period shift   Uncertainty (setup)
+=======  ======  ============  =============  ====================
+clk      clk     1.0 ns        10 ns          30 ps
+hclk     HCLK    2.5 ns        10 ns          75 ps
+=======  ======  ============  =============  ====================
+
+Hold uncertainty is 8 ps on both clocks.
+
+7.2 Resets
+----------
+
+Flip-flops have synchronous resets, because no ASAP7 scan flip-flop has an
+asynchronous reset.
+
+The core reset ``rst_n`` is asynchronous and active low. It passes a two-stage
+synchronizer and a three-stage distribution pipeline. It must be held low for
+at least 32 ``clk`` cycles, which covers those five stages and three ``HCLK``
+periods for the host side to observe it. A core reset alone:
+
+* clears every stream, the moment, similarity, map ownership, solver, summary
+  ring and frame numbering state
+* clears the committed settings, so every ``tready`` stays low until a commit
+  completes after the reset
+* leaves the host registers as programmed. Host reads of core status and
+  summaries end with an ERROR response while the core is in reset, and a
+  commit waits until the core is out of reset
+
+``HRESETn`` is released synchronously to ``HCLK`` by the fabric, as AHB-Lite
+requires, so the host flip-flops use it directly as a synchronous reset. An
+address phase in the first cycle after its release is accepted. It must be held
+low for at least 16 ``HCLK`` cycles. A host reset alone returns the registers
+to their reset values and drops any interrupt, and the core keeps processing
+with the settings it has.
+
+7.3 Crossings
+-------------
+
+Every crossing is a four-phase request and acknowledge handshake on levels,
+with each level passing a two-stage synchronizer. A domain in reset holds its
+request and acknowledge low, so a reset of either side returns the handshake
+to idle without a false event. Data that crosses is held in registers without
+reset, stable from the request until the acknowledge.
+
+==================  ==========  ===============================================
+Crossing            Direction   Data
+==================  ==========  ===============================================
+settings commit     host->core  the staged settings
+status read         host->core  request, then core status back
+summary read        host->core  entry index, then the 64-bit entry back
+frame done          core->host  frame number
+reset state         both        each domain's reset, synchronized
+==================  ==========  ===============================================
+
+A commit copies the staged settings into the crossing registers and raises
+the request. The core takes the settings, checks them (section 2), sets or
+clears its settings-valid bit, and acknowledges. A commit written while one is
+in flight is held and starts when the first completes. A summary or status read
+holds ``HREADYOUT`` low until the core answers.
+
+8 Modes and test
+================
+
+=======  ===========  =========  ==========================
+Mode     test_mode    scan_en    Clocks
+=======  ===========  =========  ==========================
+func     0            0          clk 1.0 ns, hclk 2.5 ns
+shift    1            1          both 10 ns
+=======  ===========  =========  ==========================
+
+Scan is full, in eight chains ``scan_in[7:0]`` to ``scan_out[7:0]``, each in
+one clock domain. In ``test_mode`` the reset synchronizers are bypassed. Every
+clock gate is an ICGx1 cell behind ``paq_clock_gate``, with its test enable on
+``scan_en``. Clock gates cover the moment pipeline, the similarity unit, the
+solver lanes, the summary ring and the register file.

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# config.mk : flow settings of level paq
+# ----------------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME         = paq
+export DESIGN_NICKNAME     = paq
+export PLATFORM            = asap7
+export PLATFORM_DIR        = $(PROJECT_DIR)/build/platform/asap7
+
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+    "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE           ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The first Vt gives the flops, tie cells and clock buffers.
+export ASAP7_USE_VT        = LVT SLVT
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY     = fake.*
+
+# The macros have a typical view only, so it stands in at both corners.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export CORNER              = WC
+
+# The stock adder map and the inner ABC pass leave multipliers too slow
+# for 1 GHz at this size, so both are turned off.
+export SYNTH_ARGS          = -noabc
+export ADDER_MAP_FILE     :=
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Leave DIE_AREA and CORE_AREA unset until RTL freeze: the outline hook
+# then sizes the block from the synthesized netlist.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 2.0
+
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/supply_pins.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/global_place.tcl

@@ -1,0 +1,120 @@
+// ----------------------------------------------------------------------------
+// paq_solver_lane.v : one solver lane, offset prediction
+// ----------------------------------------------------------------------------
+
+module paq_solver_lane (
+    input  wire               clk,
+    input  wire [63:0]        rd_data,
+    input  wire               block_valid,
+    input  wire [14:0]        target,
+    input  wire signed [8:0]  base,
+    input  wire signed [7:0]  ofs_min,
+    input  wire signed [7:0]  ofs_max,
+    output reg  signed [7:0]  offset
+);
+
+    // ------------------------------------------------------------------------
+    // Target fan-out register
+    // ------------------------------------------------------------------------
+
+    reg        [14:0] lane_target;
+
+    always @(posedge clk) begin
+        lane_target <= target;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 1: record
+    // ------------------------------------------------------------------------
+
+    reg signed [15:0] quality_1;
+    reg        [23:0] slope_1;
+    reg        [12:0] bias_1;
+    reg               insensitive_1;
+    reg               valid_1;
+
+    always @(posedge clk) begin
+        quality_1     <= rd_data[15:0];
+        slope_1       <= rd_data[39:16];
+        bias_1        <= rd_data[52:40];
+        insensitive_1 <= rd_data[53];
+        valid_1       <= block_valid;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: target difference
+    // ------------------------------------------------------------------------
+
+    reg signed [16:0] diff_2;
+    reg        [23:0] slope_2;
+    reg               insensitive_2;
+    reg               valid_2;
+
+    always @(posedge clk) begin
+        diff_2        <= {quality_1[15], quality_1} + {4'd0, bias_1} - {2'd0, lane_target};
+        slope_2       <= slope_1;
+        insensitive_2 <= insensitive_1;
+        valid_2       <= valid_1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: partial products by slope halves
+    // ------------------------------------------------------------------------
+
+    wire signed [12:0] slope_low  = {1'b0, slope_2[11:0]};
+    wire signed [12:0] slope_high = {1'b0, slope_2[23:12]};
+
+    reg  signed [29:0] product_low_3;
+    reg  signed [29:0] product_high_3;
+    reg                insensitive_3;
+    reg                valid_3;
+
+    always @(posedge clk) begin
+        product_low_3  <= slope_low * diff_2;
+        product_high_3 <= slope_high * diff_2;
+        insensitive_3  <= insensitive_2;
+        valid_3        <= valid_2;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: product sum, base and rounding
+    // ------------------------------------------------------------------------
+
+    // base * 2^16 + 2^15 is a plain concatenation, so it joins the sum as a third term
+    wire signed [41:0] high_term = {product_high_3, 12'd0};
+    wire signed [41:0] low_term  = {{12{product_low_3[29]}}, product_low_3};
+    wire signed [41:0] base_term = {{17{base[8]}}, base, 16'h8000};
+
+    wire signed [41:0] total = high_term + low_term + base_term;
+
+    reg  signed [25:0] value_4;
+    reg                insensitive_4;
+    reg                valid_4;
+
+    always @(posedge clk) begin
+        value_4       <= total[41:16];
+        insensitive_4 <= insensitive_3;
+        valid_4       <= valid_3;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 5: clamp
+    // ------------------------------------------------------------------------
+
+    wire signed [25:0] max_wide = {{18{ofs_max[7]}}, ofs_max};
+    wire signed [25:0] min_wide = {{18{ofs_min[7]}}, ofs_min};
+    wire               above    = value_4 > max_wide;
+    wire               below    = value_4 < min_wide;
+
+    always @(posedge clk) begin
+        if (!valid_4)
+            offset <= 8'sd0;
+        else if (insensitive_4 || above)
+            offset <= ofs_max;
+        else if (below)
+            offset <= ofs_min;
+        else
+            offset <= value_4[7:0];
+    end
+
+endmodule
