@@ -25,12 +25,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
         NUM_CORES=$(THREADS) \
         DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: tech synth floorplan place check-floorplan
+.PHONY: flow-home tech synth floorplan place check-floorplan
 
-tech: $(PLATFORM_COPY)/config.mk
+tech: flow-home $(PLATFORM_COPY)/config.mk
+
+flow-home:
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME must point at the OpenROAD-flow-scripts flow directory"; exit 1; }
 
 $(PLATFORM_COPY)/config.mk: flow/tech/make_tech.py
-	$(PYTHON) flow/tech/make_tech.py --output $(PLATFORM_COPY)
+	$(PYTHON) flow/tech/make_tech.py --source $(FLOW_HOME)/platforms/asap7 --output $(PLATFORM_COPY)
 
 synth: tech
 	$(ORFS) clean_synth
@@ -46,7 +49,7 @@ place: tech
 	$(ORFS) clean_place
 	$(ORFS) do-place
 
-check-floorplan:
+check-floorplan: flow-home
 	$(ORFS) vars
 	openroad -python -no_init -exit flow/scripts/check_floorplan.py \
 	    --odb $(FLOW_RESULTS)/3_place.odb --vars $(FLOW_OBJECTS)/vars.sh

@@ -71,7 +71,10 @@
       "+test=flow +seed=3",
       "+test=framing",
       "+test=registers"
-    ]
+    ],
+    "defines": {
+      "PAQ_LANES": "4"
+    }
   },
   "spec": "doc/spec.rst",
   "model": "model/paq_model.py",

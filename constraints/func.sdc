@@ -29,12 +29,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 # Test pins
 # ============================================================================
 
-# Functional mode holds test_mode and scan_en low. The flow can set the
-# environment variable FREE_TEST_PINS to 1 to leave them open, so that repair
-# also sees the shift paths at the functional clocks.
-if {![info exists ::env(FREE_TEST_PINS)] || !$::env(FREE_TEST_PINS)} {
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-}
+# Functional mode holds test_mode and scan_en low.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # ============================================================================
 # Drivers and loads
@@ -43,6 +39,12 @@ if {![info exists ::env(FREE_TEST_PINS)] || !$::env(FREE_TEST_PINS)} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# ============================================================================
+# Reference edges
+# ============================================================================
+
+# Port budgets count from the mean clock arrival at the registers. That is the
+# clock edge before the tree is built and a register pin near the mean after.
 source /opt/signoff/sdc.tcl
 
 set clk_edge  [at_mean_arrival clk]
@@ -100,6 +102,7 @@ set_output_delay {*}$hclk_edge -min 0    $ahb_out
 # Scan chains
 # ============================================================================
 
+# The stitch puts chain 7 in hclk and chains 0 to 6 in clk.
 set clk_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set hclk_scan_in  [get_ports {scan_in[7]}]

@@ -51,8 +51,8 @@ export ADDER_MAP_FILE     :=
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Leave DIE_AREA and CORE_AREA unset until RTL freeze: the outline hook
-# then sizes the block from the synthesized netlist.
+# DIE_AREA and CORE_AREA stay unset until RTL freeze, and the outline
+# hook sizes the block from the synthesized netlist.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl
 
@@ -66,7 +66,7 @@ export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
 
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/scripts/supply_pins.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/top_interface.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -2,7 +2,7 @@
 // paq.v : Hasselt-PAQ quality lookahead engine top
 // ----------------------------------------------------------------------------
 module paq #(
-    parameter LANES = 8
+    parameter LANES = 4
 ) (
     input         clk,
     input         rst_n,

@@ -109,8 +109,10 @@ module paq_offset_packer (
 
     assign m_ofs_tdata  = entries[63:0];
     assign m_ofs_tvalid = valid[0];
-    assign m_ofs_tlast  = entries[65];
-    assign m_ofs_tuser  = {frame_number, frame_error, entries[64]};
+    // The entries have no reset, so the control bits are qualified by the
+    // valid flag to keep them known after reset.
+    assign m_ofs_tlast  = valid[0] & entries[65];
+    assign m_ofs_tuser  = {frame_number, frame_error, valid[0] & entries[64]};
 
     assign frame_end    = pop && entries[65];
 

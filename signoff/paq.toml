@@ -40,6 +40,49 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ============================================================================
+# Port budgets of the test mode and the scan ports
+# ============================================================================
+
+# Mode shift keeps the functional budgets of every interface, so that a port
+# is never left unconstrained while the chains shift.
+
+[[timing.port]]
+name = ["s_src_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["s_rec0_*", "s_rec1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["m_ofs_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["HSEL", "HADDR*", "HTRANS*", "HWRITE", "HSIZE*", "HWDATA*", "HREADY", "HRDATA*", "HREADYOUT", "HRESP", "HRESETn", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ============================================================================
 # Scan
 # ============================================================================
 

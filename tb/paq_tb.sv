@@ -249,7 +249,7 @@ module paq_tb;
       $display("%0.3f ns  ERROR: %s", $realtime, message);
       $display("BENCH FAIL");
     end
-    $finish(0);
+    $finish;
   endfunction
 
   function automatic int unsigned random_word();
@@ -1342,10 +1342,9 @@ module paq_tb;
     HRESETn = 1'b1;
     ahb_list.delete();
     ahb_list.push_back(ahb_item(1'b1, ADDR_MASK, 32'h5A, 3'd2));
-    ahb_list.push_back(ahb_item(1'b0, ADDR_MASK, 32'h0, 3'd2));
     ahb_run();
-    if (ahb_list[0].error || ahb_list[1].error || ahb_list[1].rdata !== 32'h5A)
-      fail($sformatf("write in the first cycle after HRESETn lost: MASK reads %h", ahb_list[1].rdata));
+    if (ahb_list[0].error || ahb_list[0].aborted) fail("write in the first cycle after HRESETn ended with ERROR");
+    reg_expect(ADDR_MASK, 32'h5A);
 
     // a read in the first cycle after the host reset
     @(negedge HCLK);
@@ -1789,7 +1788,7 @@ module paq_tb;
     endcase
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");
-    $finish(0);
+    $finish;
   end
 
 endmodule

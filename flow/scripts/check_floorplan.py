@@ -8,6 +8,7 @@ import os
 import re
 import shlex
 import sys
+import traceback
 
 import odb
 import openroad
@@ -88,6 +89,8 @@ def read_block(args, settings):
                 stop(f"cannot read LEF {lef}")
             tech.readLef(lef)
         design.readDef(args.def_file)
+    # Keep the design alive, since the block belongs to it.
+    read_block.design = (tech, design)
     block = design.getBlock()
     if block is None or len(block.getInsts()) == 0:
         stop("input holds no placed design")
@@ -125,13 +128,14 @@ def check_utilization(block):
 
 
 def macros_of(block, master_name):
+    """Instances of a master and their indexes, in index order."""
     found = []
     for inst in block.getInsts():
         if inst.getMaster().getName() == master_name:
             match = re.search(r"\[(\d+)\\?\]", inst.getName())
-            index = int(match.group(1)) if match else -1
-            found.append((index, inst))
-    return [inst for _, inst in sorted(found, key=lambda entry: entry[0])], [index for index, _ in sorted(found, key=lambda entry: entry[0])]
+            found.append((int(match.group(1)) if match else -1, inst))
+    found.sort(key=lambda entry: entry[0])
+    return [inst for _, inst in found], [index for index, _ in found]
 
 
 def check_macros(block):
@@ -184,6 +188,7 @@ def check_macros(block):
         check(center <= third + flush, "accumulators",
               f"column center {um(block, center - core.xMin()):.2f} um from the west core edge, a third is {um(block, third - core.xMin()):.2f}")
 
+    before = len(failures)
     for first in all_macros:
         for second in all_macros:
             if first.getName() >= second.getName():
@@ -198,10 +203,14 @@ def check_macros(block):
                 failures.append(f"macros: {first.getName()} and {second.getName()} overlap or touch")
             elif not touching and distance < gap:
                 failures.append(f"macros: {first.getName()} and {second.getName()} are {um(block, distance):.2f} um apart")
-    passes.append(f"macros: {len(all_macros)} checked for 14 um gaps")
+    if len(all_macros) != 12:
+        failures.append(f"macros: {len(all_macros)} macros, expected 12")
+    if len(failures) == before:
+        passes.append(f"macros: {len(all_macros)} apart by 14 um or more, or abutted in their column")
 
 
 def check_pins(block):
+    before = len(failures)
     die = block.getDieArea()
     tech = block.getTech()
     for bterm in block.getBTerms():
@@ -223,6 +232,10 @@ def check_pins(block):
                    "north": box.yMax() == die.yMax(), "south": box.yMin() == die.yMin()}[edge]
         if not on_edge or layer != layer_name:
             failures.append(f"pins: {name} on {layer}, expected the {edge} edge on {layer_name}")
+            continue
+        across = box.getDY() if edge in ("west", "east") else box.getDX()
+        if across != tech.findLayer(layer_name).getWidth():
+            failures.append(f"pins: {name} is {um(block, across):.3f} um wide along the {edge} edge, not one wire")
             continue
         grid = block.findTrackGrid(tech.findLayer(layer_name))
         if edge in ("west", "east"):
@@ -256,9 +269,12 @@ def check_pins(block):
         intruders = [name for name, (place, _) in positions.items()
                      if low < place < high and not name.startswith(base + "[")
                      and edge_of.get(name) == edge_of.get(bits[0][2])]
-        if not ordered or intruders:
-            failures.append(f"pins: bus {base} out of order or split by {intruders[:3]}")
-    passes.append(f"pins: {len(positions)} ports on their edges, layers and tracks, {len(buses)} buses in order")
+        if not ordered:
+            failures.append(f"pins: bus {base} out of bit order along its edge")
+        if intruders:
+            failures.append(f"pins: bus {base} split by {' '.join(intruders[:3])}")
+    if len(failures) == before:
+        passes.append(f"pins: {len(positions)} ports on their edges, layers and tracks, {len(buses)} buses in order")
 
 
 def check_supply_pins(block):
@@ -269,8 +285,16 @@ def check_supply_pins(block):
             failures.append(f"supply: no {net_name} port")
             continue
         edges = {"north": 0, "south": 0, "east": 0, "west": 0}
+        seen = set()
         for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
+            boxes = bpin.getBoxes()
+            if len(boxes) != 1:
+                failures.append(f"supply: a {net_name} pin has {len(boxes)} shapes")
+            for box in boxes:
+                key = (box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                if key in seen:
+                    failures.append(f"supply: {net_name} pin {key} is doubled")
+                seen.add(key)
                 layer = box.getTechLayer().getName()
                 if layer == "M7" and box.yMax() == die.yMax():
                     edges["north"] += 1
@@ -349,7 +373,7 @@ def check_reservation(block):
     origin = round(M7_ORIGIN_UM * dbu)
     period = round(M7_PERIOD * M7_PITCH_UM * dbu)
     half = block.getTech().findLayer(TOP_LAYER).getWidth() // 2
-    reserved = list(range(origin, die.xMax(), period))
+    reserved = list(range(origin, die.xMax() - half + 1, period))
 
     covered = set()
     for obstruction in block.getObstructions():
@@ -365,13 +389,14 @@ def check_reservation(block):
           f"{len(reserved) - len(missing)} of {len(reserved)} reserved M7 tracks obstructed over the full die height")
 
     hits = []
-    for x1, x2, what in m7_shapes(block):
+    shapes = m7_shapes(block)
+    for x1, x2, what in shapes:
         first = max(0, (x1 - half - origin) // period)
         for index in range(first, first + 3):
             x = origin + index * period
             if x - half < x2 and x1 < x + half:
                 hits.append(f"{what} over x = {um(block, x):.3f}")
-    check(not hits, "reservation", f"no shape on a reserved M7 track ({len(hits)} found{': ' + '; '.join(hits[:5]) if hits else ''})")
+    check(not hits, "reservation", f"no shape on a reserved M7 track ({len(shapes)} M7 shapes, {len(hits)} on reserved tracks{': ' + '; '.join(hits[:5]) if hits else ''})")
 
 
 def check_keepouts(block, settings):
@@ -432,4 +457,5 @@ if __name__ == "__main__":
     except SystemExit:
         raise
     except Exception as error:
+        traceback.print_exc()
         stop(f"{type(error).__name__}: {error}")

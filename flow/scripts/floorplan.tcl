@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl : macros, pins and M7 reservation of paq
+# floorplan.tcl : macros, pins and scan flops of paq
 # ----------------------------------------------------------------------------
 
 # ORFS sources hooks inside a procedure, so shared names are declared.
@@ -199,8 +199,14 @@ proc place_edge { edge layer_name groups center pin_step group_gap } {
   set first [lindex $tracks 0]
   set track [expr { round(double($start - $first) / $pitch) }]
 
+  # Pins are one wire wide along the edge and run into the die.
   set width  [$layer getWidth]
   set length [expr { 8 * $width }]
+  if { $edge in {west east} } {
+    set size [list [to_um $length] [to_um $width]]
+  } else {
+    set size [list [to_um $width] [to_um $length]]
+  }
   foreach group $groups {
     foreach name [ports_matching $group] {
       set along [expr { $first + $track * $pitch }]
@@ -212,7 +218,7 @@ proc place_edge { edge layer_name groups center pin_step group_gap } {
       }
       place_pin -pin_name $name -layer $layer_name \
         -location [lmap value $location { to_um $value }] \
-        -pin_size [list [to_um $width] [to_um $length]] \
+        -pin_size $size \
         -force_to_die_boundary
       incr track $pin_step
     }
@@ -251,29 +257,6 @@ foreach bterm [$block getBTerms] {
 if { $unplaced != {} } {
   utl::error FLW 906 "floorplan: ports without an edge: $unplaced"
 }
-
-# ----------------------------------------------------------------------------
-# M7 reservation
-# ----------------------------------------------------------------------------
-
-# The top level owns M7 tracks x = 0.016 + 0.064 i with i divisible by 3
-# across the whole block. Each gets an obstruction one track wide over
-# the full die height.
-set m7           [$tech findLayer M7]
-set m7_tracks    [[$block findTrackGrid $m7] getGridX]
-set m7_origin    [to_dbu 0.016]
-set m7_pitch     [to_dbu 0.064]
-set m7_half      [expr { [$m7 getWidth] / 2 }]
-set reserved     0
-
-for { set x $m7_origin } { $x < $die_x2 } { incr x [expr { 3 * $m7_pitch }] } {
-  if { $x ni $m7_tracks } {
-    utl::error FLW 907 "floorplan: reserved M7 x = [to_um $x] um is not on an M7 track"
-  }
-  odb::dbObstruction_create $block $m7 [expr { $x - $m7_half }] 0 [expr { $x + $m7_half }] $die_y2
-  incr reserved
-}
-puts "floorplan: $reserved reserved M7 tracks obstructed"
 
 # ----------------------------------------------------------------------------
 # Scan flops

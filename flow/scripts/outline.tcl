@@ -12,11 +12,14 @@ set report_file $::env(REPORTS_DIR)/floorplan_outline.txt
 
 set target_utilization 0.46
 set aspect_ratio       1.25
+set tap_distance       25.0
+
+# The core sits four rows in from the die edge, and its width is a
+# multiple of both the 54 nm site and the 36 nm M1 pitch.
 set row_height         0.270
 set core_step_x        0.108
 set margin_x           1.080
 set margin_y           1.080
-set tap_distance       25.0
 
 proc master_area { master } {
   global dbu

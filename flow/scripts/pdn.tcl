@@ -34,10 +34,11 @@ set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set core_x1    [expr { double([[$block getCoreArea] xMin]) / $dbu }]
 
-# First free track (i mod 3 = 1) inside the core; the offset runs from
-# the core edge to the strap's lower edge.
+# VDD takes the first free track (i mod 3 = 1) inside the core and VSS
+# the next one. pdngen counts the offset from the core edge to the center
+# of the first strap.
 set first_free [expr { int(ceil(($core_x1 - $m7_origin) / (3 * $m7_track))) * 3 + 1 }]
-set m7_offset  [expr { $m7_origin + $first_free * $m7_track - $m7_width / 2 - $core_x1 }]
+set m7_offset  [expr { $m7_origin + $first_free * $m7_track - $core_x1 }]
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -53,7 +54,8 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
   -spacing [expr { $m6_pitch / 2 - $m6_width }] -offset 0.5 -snap_to_grid -extend_to_boundary
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
-  -spacing [expr { $m7_track - $m7_width }] -offset $m7_offset -extend_to_boundary
+  -spacing [expr { $m7_track - $m7_width }] -offset $m7_offset -starts_with POWER \
+  -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -66,7 +68,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# The macros' supply rails run along M4; M5 straps over each macro
+# The macros' supply rails run along M4. M5 straps over each macro
 # cross them and meet the core M6 straps.
 set macro_masters {}
 foreach inst [$block getInsts] {

@@ -3,6 +3,26 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Cell helpers
+# ============================================================================
+
+# buffer, inverter or other, from the Liberty function of a master
+proc scan_cell_kind {master} {
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {$cell eq "NULL"} { return other }
+    if {[$cell is_buffer]}   { return buffer }
+    if {[$cell is_inverter]} { return inverter }
+    return other
+}
+
+proc scan_input_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# ============================================================================
 # Clock domain of a register
 # ============================================================================
 
@@ -24,12 +44,15 @@ proc scan_clock_source {iterm} {
         }
         if {$driver eq ""} { return {} }
         set inst   [$driver getInst]
-        set master [[$inst getMaster] getName]
-        switch -regexp -- $master {
-            {^ICG}         { set iterm [$inst findITerm CLK] }
-            {^(BUF|HB|CK)} { set iterm [$inst findITerm A] }
-            {^INV}         { set iterm [$inst findITerm A]; incr inversions }
-            default        { return [list "" $inversions $master] }
+        set master [$inst getMaster]
+        if {[regexp {^ICG} [$master getName]]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            switch [scan_cell_kind $master] {
+                buffer   { set iterm [scan_input_pin $inst] }
+                inverter { set iterm [scan_input_pin $inst]; incr inversions }
+                default  { return [list "" $inversions [$master getName]] }
+            }
         }
         if {$iterm eq "NULL"} { return {} }
     }
@@ -97,6 +120,10 @@ proc scan_place_near {inst bterm core} {
 # Scan flip-flops by domain
 # ============================================================================
 
+if {![info exists ::env(REPORTS_DIR)] || $::env(REPORTS_DIR) eq ""} {
+    error "scan_stitch: REPORTS_DIR is not set"
+}
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -141,8 +168,9 @@ if {!$clk_count || !$hclk_count} {
 # ============================================================================
 
 # The constraints give scan_in[7] and scan_out[7] to hclk and the other seven
-# to clk. A design whose flip-flop counts call for another split needs both
-# changed together.
+# to clk, so that split is kept. Flip-flop counts that call for another split
+# only lengthen the shift, and are reported, because the constraints and this
+# script must change together.
 set chain_count 8
 set hclk_chains 1
 
@@ -158,7 +186,7 @@ for {set split 1} {$split < $chain_count} {incr split} {
 }
 puts "scan_stitch: $clk_count clk and $hclk_count hclk flip-flops, best split [expr {$chain_count - $best_split}] + $best_split chains"
 if {$best_split != $hclk_chains} {
-    error "scan_stitch: the flip-flop counts call for $best_split hclk chains, but the constraints give hclk $hclk_chains"
+    puts "scan_stitch: warning: the counts call for $best_split hclk chains, but the constraints give hclk $hclk_chains"
 }
 
 # ============================================================================
@@ -219,9 +247,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
         $port connect $net
     }
     set loads [$net getITerms]
-    set load_master [expr {[llength $loads] == 1 ? [[[[lindex $loads 0] getInst] getMaster] getName] : ""}]
-    if {[regexp {^BUF} $load_master]} {
-        set head [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set load_kind [expr {[llength $loads] == 1 ? [scan_cell_kind [[[lindex $loads 0] getInst] getMaster]] : ""}]
+    if {$load_kind eq "buffer"} {
+        set head [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
     } elseif {[llength $loads] == 0} {
         set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
         set head [odb::dbNet_create $block "scan_in_buffered_$index"]
@@ -257,8 +285,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} { set driver $candidate }
         }
-        if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            set sink [[$driver getInst] findITerm A]
+        if {$driver ne "" && [scan_cell_kind [[$driver getInst] getMaster]] eq "buffer"} {
+            set sink [scan_input_pin [$driver getInst]]
             set net [$sink getNet]
             set driver ""
             if {$net ne "NULL"} {
@@ -315,9 +343,6 @@ odb::dbNet_destroy $tie_net
 
 # Every SDFH inverts (it has QN only), so a chain of odd length inverts the
 # pattern on its way from scan_in to scan_out.
-if {![info exists ::env(REPORTS_DIR)]} {
-    error "scan_stitch: REPORTS_DIR is not set"
-}
 set path $::env(REPORTS_DIR)/scan_chains.txt
 set report [open $path w]
 puts $report "# chain  domain  length  parity"

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
-# Scan enable and the stand-in scan input
+# Scan enable
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -18,23 +18,6 @@ if {$scan_en_net eq "NULL"} {
     set scan_en_net [odb::dbNet_create $block scan_en]
     $scan_en_port connect $scan_en_net
 }
-
-# Every SI is held low by one tie cell until the chains are stitched, which
-# removes it again.
-if {![info exists ::env(TIELO_CELL_AND_PORT)]} {
-    error "scan_swap: TIELO_CELL_AND_PORT is not set"
-}
-lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
-set tie_master [$db findMaster $tie_cell]
-if {$tie_master eq "NULL"} {
-    error "scan_swap: tie cell $tie_cell is not in the libraries"
-}
-if {[$block findInst scan_si_tie] ne "NULL" || [$block findNet scan_si_tie] ne "NULL"} {
-    error "scan_swap: scan_si_tie already exists, so the flip-flops were swapped before"
-}
-set tie_inst [odb::dbInst_create $block $tie_master scan_si_tie]
-set tie_net  [odb::dbNet_create $block scan_si_tie]
-[$tie_inst findITerm $tie_pin] connect $tie_net
 
 # ============================================================================
 # Flip-flops and their twins
@@ -53,7 +36,7 @@ foreach inst [$block getInsts] {
         incr already
         continue
     }
-    if {![regexp {^(DFF|DH|DL|SDF)} $name]} continue
+    if {![regexp {^(DFF|DHL|DLL)} $name]} continue
     if {![regexp {^DFFHQNx([1-3])_(ASAP7_75t_\w+)$} $name -> drive flavour]} {
         lappend missing "[$inst getName] ($name)"
         continue
@@ -78,6 +61,23 @@ if {$already} {
 # ============================================================================
 # Swap
 # ============================================================================
+
+# Every SI is held low by one tie cell until the chains are stitched, which
+# removes it again.
+if {![info exists ::env(TIELO_CELL_AND_PORT)]} {
+    error "scan_swap: TIELO_CELL_AND_PORT is not set"
+}
+lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
+set tie_master [$db findMaster $tie_cell]
+if {$tie_master eq "NULL"} {
+    error "scan_swap: tie cell $tie_cell is not in the libraries"
+}
+if {[$block findInst scan_si_tie] ne "NULL" || [$block findNet scan_si_tie] ne "NULL"} {
+    error "scan_swap: scan_si_tie already exists, so the flip-flops were swapped before"
+}
+set tie_inst [odb::dbInst_create $block $tie_master scan_si_tie]
+set tie_net  [odb::dbNet_create $block scan_si_tie]
+[$tie_inst findITerm $tie_pin] connect $tie_net
 
 set counts {}
 foreach {inst twin} $swaps {

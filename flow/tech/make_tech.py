@@ -96,7 +96,7 @@ def drop_lines(path):
     kept = [line for line in lines if not names_removed_layer(line)]
     with open(path, "w") as handle:
         handle.writelines(kept)
-    print(f"make_tech: {os.path.relpath(path)}: dropped {len(lines) - len(kept)} lines")
+    print(f"make_tech: {os.path.basename(path)}: dropped {len(lines) - len(kept)} lines")
 
 
 # ----------------------------------------------------------------------------
@@ -176,7 +176,7 @@ def edit_rcx_rules(path, routing_layers):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the seven-layer asap7 platform copy.")
-    parser.add_argument("--source", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--source", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -200,6 +200,9 @@ def main():
         if not os.path.isfile(os.path.join(staging, name)):
             fail(f"platform has no {name}")
 
+    # The copy keeps the kit's file times, so its config.mk is touched for
+    # make to see the copy as new.
+    os.utime(os.path.join(staging, "config.mk"))
     shutil.rmtree(output, ignore_errors=True)
     os.rename(staging, output)
     print(f"make_tech: platform written to {output}")

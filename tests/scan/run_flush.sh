@@ -2,9 +2,6 @@
 # ----------------------------------------------------------------------------
 # run_flush.sh : flush a pattern through every scan chain
 # ----------------------------------------------------------------------------
-#
-# Usage: tests/scan/run_flush.sh NETLIST CHAINS [WORK]
-# Exit 0 when every chain passes, 1 on a mismatch, 2 when the flush can't run.
 
 set -uo pipefail
 
