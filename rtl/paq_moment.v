@@ -202,28 +202,30 @@ module paq_moment #(
     wire [35:0] segment_linear_next;
     wire [99:0] segment_square_next;
 
+    // The open flag selects after the add, so its wide fan-out runs beside
+    // the carry chain instead of ahead of it.
     generate
         for (field = 0; field < 3; field = field + 1) begin : segment_linear_gen
-            wire [11:0] kept = segment_open ? segment_linear[12*field +: 12] : 12'd0;
+            wire [11:0] fresh;
             if (GROUPS == 2) begin : pair
-                assign segment_linear_next[12*field +: 12] = kept +
-                    {2'd0, group_linear[10*field +: 10]} +
-                    {2'd0, group_linear[30 + 10*field +: 10]};
+                assign fresh = {2'd0, group_linear[10*field +: 10]} +
+                               {2'd0, group_linear[30 + 10*field +: 10]};
             end else begin : single
-                assign segment_linear_next[12*field +: 12] = kept +
-                    {2'd0, group_linear[10*field +: 10]};
+                assign fresh = {2'd0, group_linear[10*field +: 10]};
             end
+            wire [11:0] added = segment_linear[12*field +: 12] + fresh;
+            assign segment_linear_next[12*field +: 12] = segment_open ? added : fresh;
         end
         for (field = 0; field < 5; field = field + 1) begin : segment_square_gen
-            wire [19:0] kept = segment_open ? segment_square[20*field +: 20] : 20'd0;
+            wire [19:0] fresh;
             if (GROUPS == 2) begin : pair
-                assign segment_square_next[20*field +: 20] = kept +
-                    {2'd0, group_square[18*field +: 18]} +
-                    {2'd0, group_square[90 + 18*field +: 18]};
+                assign fresh = {2'd0, group_square[18*field +: 18]} +
+                               {2'd0, group_square[90 + 18*field +: 18]};
             end else begin : single
-                assign segment_square_next[20*field +: 20] = kept +
-                    {2'd0, group_square[18*field +: 18]};
+                assign fresh = {2'd0, group_square[18*field +: 18]};
             end
+            wire [19:0] added = segment_square[20*field +: 20] + fresh;
+            assign segment_square_next[20*field +: 20] = segment_open ? added : fresh;
         end
     endgenerate
 

@@ -152,8 +152,11 @@ module paq_similarity (
     reg [15:0] part_ss_lh;
     reg [15:0] part_ss_hh;
     reg [15:0] part_st_ll;
-    reg [15:0] part_st_lh;
-    reg [15:0] part_st_hl;
+    reg [16:0] part_st_mid;
+
+    wire [16:0] cross_lh = {9'd0, pass_ss[7:0]} * {9'd0, pass_st[15:8]};
+    wire [16:0] cross_hl = {9'd0, pass_ss[15:8]} * {9'd0, pass_st[7:0]};
+
     reg [15:0] part_st_hh;
     reg [15:0] part_tt_ll;
     reg [15:0] part_tt_lh;
@@ -183,8 +186,7 @@ module paq_similarity (
         part_ss_lh          <= pass_ss[7:0] * pass_ss[15:8];
         part_ss_hh          <= pass_ss[15:8] * pass_ss[15:8];
         part_st_ll          <= pass_ss[7:0] * pass_st[7:0];
-        part_st_lh          <= pass_ss[7:0] * pass_st[15:8];
-        part_st_hl          <= pass_ss[15:8] * pass_st[7:0];
+        part_st_mid         <= cross_lh + cross_hl;
         part_st_hh          <= pass_ss[15:8] * pass_st[15:8];
         part_tt_ll          <= pass_st[7:0] * pass_st[7:0];
         part_tt_lh          <= pass_st[7:0] * pass_st[15:8];
@@ -231,9 +233,11 @@ module paq_similarity (
 
     always @(posedge similarity_clk) begin
         product_trial   <= part_trial;
-        product_ss      <= {16'd0, part_ss_ll} + {7'd0, part_ss_lh, 9'd0} + {part_ss_hh, 16'd0};
-        product_st      <= {16'd0, part_st_ll} + {7'd0, {1'b0, part_st_lh} + {1'b0, part_st_hl}, 8'd0} + {part_st_hh, 16'd0};
-        product_tt      <= {16'd0, part_tt_ll} + {7'd0, part_tt_lh, 9'd0} + {part_tt_hh, 16'd0};
+        // The low and high partial products do not overlap, so each product
+        // is one concatenation plus the shifted middle term.
+        product_ss      <= {part_ss_hh, part_ss_ll} + {7'd0, part_ss_lh, 9'd0};
+        product_st      <= {part_st_hh, part_st_ll} + {7'd0, part_st_mid, 8'd0};
+        product_tt      <= {part_tt_hh, part_tt_ll} + {7'd0, part_tt_lh, 9'd0};
         product_nss     <= {{11'd0, part_nss_lo} + {part_nss_hi, 12'd0}, 4'd0};
         product_ntt     <= {{11'd0, part_ntt_lo} + {part_ntt_hi, 12'd0}, 4'd0};
         product_nst     <= {{11'd0, part_nst_lo} + {part_nst_hi, 12'd0}, 4'd0};

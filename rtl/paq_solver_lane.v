@@ -85,26 +85,36 @@ module paq_solver_lane (
     wire signed [41:0] low_term  = {{12{product_low_3[29]}}, product_low_3};
     wire signed [41:0] base_term = {{17{base[8]}}, base, 16'h8000};
 
-    wire signed [41:0] total = high_term + low_term + base_term;
+    // The 42-bit sum is split at bit 24, and the carry out of the low half is
+    // added in stage 5, so neither stage holds a full-width carry chain.
+    wire [25:0] sum_low  = {2'd0, high_term[23:0]} + {2'd0, low_term[23:0]} + {2'd0, base_term[23:0]};
+    wire [17:0] sum_high = high_term[41:24] + low_term[41:24] + base_term[41:24];
 
-    reg  signed [25:0] value_4;
-    reg                insensitive_4;
-    reg                valid_4;
+    reg  [17:0] high_4;
+    reg  [1:0]  carry_4;
+    reg  [7:0]  low_4;
+    reg         insensitive_4;
+    reg         valid_4;
 
     always @(posedge clk) begin
-        value_4       <= total[41:16];
+        high_4        <= sum_high;
+        carry_4       <= sum_low[25:24];
+        low_4         <= sum_low[23:16];
         insensitive_4 <= insensitive_3;
         valid_4       <= valid_3;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: clamp
+    // Stage 5: carry, clamp
     // ------------------------------------------------------------------------
+
+    wire [17:0]        high_5  = high_4 + {16'd0, carry_4};
+    wire signed [25:0] value_5 = {high_5, low_4};
 
     wire signed [25:0] max_wide = {{18{ofs_max[7]}}, ofs_max};
     wire signed [25:0] min_wide = {{18{ofs_min[7]}}, ofs_min};
-    wire               above    = value_4 > max_wide;
-    wire               below    = value_4 < min_wide;
+    wire               above    = value_5 > max_wide;
+    wire               below    = value_5 < min_wide;
 
     always @(posedge clk) begin
         if (!valid_4)
@@ -114,7 +124,7 @@ module paq_solver_lane (
         else if (below)
             offset <= ofs_min;
         else
-            offset <= value_4[7:0];
+            offset <= value_5[7:0];
     end
 
 endmodule

@@ -143,28 +143,28 @@ module paq_tb;
 
   initial begin
     string text;
-    real   hclk_offset;
 
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
-    if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
-    if ($value$plusargs("hclk_ns=%s", text)) hclk_period = text.atoreal();
     if (random_state == 0) random_state = 1;
-    hclk_offset = real'(random_below(1000)) * hclk_period / 2000.0;
+    if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
 
-    fork
-      forever begin
-        #(clk_period / 2.0);
-        clk = ~clk;
-      end
-      begin
-        #(hclk_offset);
-        forever begin
-          #(hclk_period / 2.0);
-          HCLK = ~HCLK;
-        end
-      end
-    join_none
+  initial begin
+    string text;
+    int    phase;
+
+    if ($value$plusargs("hclk_ns=%s", text)) hclk_period = text.atoreal();
+    if (!$value$plusargs("seed=%d", phase)) phase = 1;
+    #(real'(hash32(phase) % 1000) * hclk_period / 2000.0);
+    forever begin
+      #(hclk_period / 2.0);
+      HCLK = ~HCLK;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;

@@ -1,0 +1,231 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst : Hasselt-PAQ testbench and test plan
+.. ----------------------------------------------------------------------------
+
+=============================
+Hasselt-PAQ Verification
+=============================
+
+1 Testbench
+===========
+
+The top-level testbench ``paq_tb`` is written from the Hasselt-PAQ Quality
+Lookahead Engine specification and the Hasselt-PAQ Interface, without
+reference to the RTL. It instantiates ``paq`` once as ``dut`` with its
+default ``LANES`` and sees only its ports. The lane count is known to the
+bench through the define ``PAQ_LANES`` (default 8), which is printed as a
+figure and used for nothing else.
+
+The bench contains the parts below.
+
+================  ===========================================================
+Part              Function
+================  ===========================================================
+stream drivers    one process per input stream, each with its own queue of
+                  frames, so that the streams can be staggered, gapped,
+                  held at a beat or cut short independently
+offset checker    compares every accepted ``m_ofs`` beat (``tdata``,
+                  ``tuser``, ``tlast``) with the next expected frame and keeps
+                  a copy of the 16 summary entries
+ready generator   drives ``m_ofs_tready`` high, random or low
+AHB-Lite master   single and overlapped transfers, wait states, ERROR
+                  responses and transfers cut by ``HRESETn``
+protocol checks   ``m_ofs`` held while stalled, ``tready`` low in reset and
+                  without settings, AHB-Lite responses
+watchdog          ends a run with BENCH FAIL after a limit of ``clk`` cycles
+================  ===========================================================
+
+The first failed check prints its time, what was expected and what was seen,
+then ``BENCH FAIL``, and ends the run. A run that completes prints
+``FIGURE cycles N`` and ``BENCH PASS`` as its last line.
+
+1.1 Timing of the bench
+-----------------------
+
+Every bench input changes at the falling edge of its clock and every output
+is sampled a quarter period later. The bench therefore never races the rising
+edge at which the design samples, in RTL and in netlist simulation alike.
+Verilator runs a nonblocking assignment in an initial block as a blocking
+one, so driving right after the rising edge would not be safe. The ``clk``
+period comes from ``+period_ns``, and the ``HCLK`` period is 2.5 ns unless
+``+hclk_ns`` is given. The phase of ``HCLK`` against ``clk`` is drawn from
+``+seed``.
+
+1.2 Pixel pattern
+-----------------
+
+The drivers compute every pixel from the frame's seed ``S``, so that no pixel
+data is stored. All arithmetic is on unsigned 32-bit words, ``x`` is the
+pixel column and ``y`` the line, both from 0 at the top left.
+
+.. code-block:: text
+
+   hash32(v): v ^= v >> 16; v *= 0x045d9f3b; v ^= v >> 16; v *= 0x045d9f3b; v ^= v >> 16
+
+   kind  = hash32(S * 65536 + (y >> 4) * 64 + (x >> 4)) & 7
+   base  = hash32(S * 65536 + (y >> 4) * 64 + (x >> 4) + 0x10000000) & 255
+   amp   = [0, 2, 8, 24, 48, 96, 0, 160][kind]
+   n     = hash32(((S * 2048 + y) * 1024 + x) ^ 0x5a5a5a5a)
+   src   = clamp(base + (((n & 255) * amp) >> 8) - (amp >> 1), 0, 255)
+   e0    = [1, 2, 3, 6][kind & 3]          e1 = 3 * e0
+   rec0  = clamp(src + (((hash32(n ^ 0x13579bdf) & 255) * (2 * e0 + 1)) >> 8) - e0, 0, 255)
+   rec1  = clamp(src + (((hash32(n ^ 0x2468ace0) & 255) * (2 * e1 + 1)) >> 8) - e1, 0, 255)
+   kind 6: rec0 = rec1 = src               kind 7: rec1 = src
+
+Seeds 60000 to 60099 give flat frames in which every pixel of all three
+streams is ``(S - 60000) * 2``. Seeds 61000 to 61099 give inverted trials
+(``rec0 = rec1 = 255 - src``). Note that such a frame has identical trials,
+so every block is insensitive and takes ``ofs_max``. The no-fit low case is
+therefore made with a negative clamp range instead.
+
+On beats other than the first of a frame the QP field ``tuser[12:5]`` carries
+random values, because the specification has it ignored there.
+
+1.3 Frame list and expected results
+-----------------------------------
+
+Every intact frame that a run checks is a line of the frame list
+``tests/cases/frames.lst``, with the fields below. The same entry is sent
+several times where only its frame number changes.
+
+``id seed cols lines qp_base qp_a qp_b thresh ofs_min ofs_max target_lo target_hi mask``
+
+The reference model writes ``tests/cases/expected.hex`` from this list, 260
+64-bit words for each entry: the offset beats (words 0 to 255), the summary
+entry with a frame number of zero (256), the beat count (257) and the final
+target (258). The bench reads both files at the start of every run and fails
+if an entry's beat count or block count does not match the list, or if data
+follows its last beat. A frame that a run breaks on purpose is not listed,
+since it is answered by an error frame of known content.
+
+An error frame is expected as ``ceil(blocks / 8)`` all-zero beats with
+``tuser[1]`` set and a summary with the error bit, its frame number, its
+block count and every other field zero.
+
+2 Runs
+======
+
+The runs are listed below with what each covers and the design-review
+finding that it answers. The numbers in the frame column are entries of the
+frame list.
+
+===========================  ==========  =================================================  =========
+Run (plusargs)               Frames      Covers                                             Finding
+===========================  ==========  =================================================  =========
+``+test=workload``           0, 1        two back-to-back 960x540 frames with all sources   R6
+                                         valid and ``m_ofs_tready`` high, the partial last
+                                         block row (540 lines), the four figures
+``+test=context``            2 to 5, 3   back-to-back frames whose QPs, clamps, threshold,  R1
+                                         target range, mask and geometry all differ, a
+                                         commit during each solve, a second commit held
+                                         behind the first, a stalled output holding the
+                                         next frame at its first block row
+``+test=realign``            6 to 12     core reset with the source at beat 1 of frame 3,   R2
+                                         rec0 at its first beat and rec1 at the last beat
+                                         of frame 2; a start of frame lost on rec1; frame
+                                         numbers skipped, also across the wrap (11 to 0);
+                                         the error frames and the sticky bit
+``+test=resets +seed=1``     13, 14, 15  each reset alone and both together at the          R3, R4
+``+test=resets +seed=2``                 minimum length, at 12 delays into each of the
+                                         commit, status read, summary read and frame done
+                                         crossings and into a frame's ingest, in an order
+                                         and phase drawn from the seed; a write and a read
+                                         in the first cycle after ``HRESETn``; a beat
+                                         offered in the first cycle after ``rst_n``; ERROR
+                                         for CORE_STATUS and SUM_LO in reset; a commit
+                                         held over a core reset; settings cleared by a core
+                                         reset and kept over a host reset
+``+test=sensitivity``        16 to 19    flat frames, identical trials, coarser trial       R5
+                                         scoring better, threshold 0, masking bias
+``+test=geometry``           20 to 25    partial last block row, narrowest frame (4         none
+                                         columns), 2,048 blocks with a last row of one
+                                         line, block counts not a multiple of eight,
+                                         no-fit low and no-fit high
+``+test=flow +seed=3``       20 to 29    random gaps on each input stream, random           R1
+                                         ``m_ofs_tready``, a long output stall with frames
+                                         queued behind it
+``+test=framing``            30 to 35    ``tlast`` inside a line, ``tlast`` missing at a    R2, R5
+                                         line end and at the frame end, a start of frame
+                                         before the line count, QP_b equal to and below
+                                         QP_a, stray beats between frames; error frames,
+                                         sticky bit cleared by its read, realignment
+``+test=registers``          13, 14      reset values, read and write of every register,    R4
+                                         unused bits, writes to read-only registers,
+                                         ERROR for sizes other than word and for unmapped
+                                         addresses, overlapped transfers, illegal and
+                                         limit settings, ``irq`` with and without enable,
+                                         IRQ write-one-to-clear, SUM_HI from the last
+                                         capture
+===========================  ==========  =================================================  =========
+
+Findings R7 to R10 concern the floorplan, the power grid, the abstract and
+the cell count, and are covered by the implementation runs, not by the bench.
+
+3 Checks
+========
+
+The checks below run in every run. Checks that depend on timing use only
+what the specification fixes.
+
+=============================  ==============================================================
+Check                          Rule
+=============================  ==============================================================
+offset beats                   ``tdata``, ``tuser`` and ``tlast`` of every accepted beat equal
+                               the expected frame, frames in order, none missing or extra
+``m_ofs`` stability            ``tvalid``, ``tdata``, ``tuser`` and ``tlast`` held while
+                               ``tvalid`` is high and ``tready`` low
+input ``tready``               low from ten cycles into a core reset until a commit is
+                               written, and with illegal settings
+summaries                      every SUM_LO and SUM_HI read equals the bench's copy of the ring,
+                               which a core reset clears
+AHB-Lite responses             OKAY with ``HREADYOUT`` high outside a data phase, an ERROR
+                               response in exactly two cycles
+CORE_STATUS                    settings valid after each commit as the legality rules give,
+                               map and solver idle, last frame answered when all is done
+map hand-over                  with ``m_ofs_tready`` low, the next frame takes at most the
+                               beats of its first 15 lines plus the two skid entries
+=============================  ==============================================================
+
+4 Outcomes left open
+====================
+
+A reset that lands inside a crossing has more than one correct outcome, and
+the bench accepts each of them as listed below. Every other outcome fails.
+
+===============  =========  ==================================================================
+Crossing         Reset      Accepted outcomes
+===============  =========  ==================================================================
+commit           core       settings valid or not after the reset, the commit never hangs
+commit           host       the core keeps valid settings, old or new (they are equal)
+status read      core       OKAY with settings valid, or ERROR
+summary read     core       OKAY with the entry as it was, or ERROR
+any read         host       the transfer is cut, the next read is correct
+frame done       either     IRQ set with that frame's number, or clear; never a second event
+===============  =========  ==================================================================
+
+After every step of the sweep a fresh frame must be answered correctly and
+must raise IRQ with its number, and ``irq`` must follow ``CTRL.irq_enable``.
+
+5 Figures
+=========
+
+The workload run prints the figures below. They are measured in ``clk``
+cycles at the ports and are not checked by the bench, because the limits on
+them are goals of the sign-off.
+
+=================  ==========================================================================
+Figure             Measurement
+=================  ==========================================================================
+ingest_cycles      first frame, from its first accepted input beat to its last, inclusive
+solve_cycles       first frame, from the cycle after its last input beat is accepted to its
+                   last offset beat accepted, inclusive
+lanes              the value of ``PAQ_LANES``
+frame_cycles       second frame, sent right after the first with all sources valid, from
+                   its first accepted input beat to its last, inclusive
+cycles             every run, ``clk`` cycles from time zero to the end
+=================  ==========================================================================
+
+The bench cannot see the last record write, so ``solve_cycles`` also
+includes the latency of the moment and similarity pipelines after the last
+beat. It is therefore an upper bound of the solve time that the
+specification defines.
