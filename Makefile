@@ -2,7 +2,7 @@
 # Makefile : build targets of Hasselt-PAQ
 # ----------------------------------------------------------------------------
 
-THREADS       ?= 4
+THREADS       ?= 8
 PYTHON        ?= python3
 
 # ----------------------------------------------------------------------------
@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
         NUM_CORES=$(THREADS) \
         DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-home tech synth floorplan place check-floorplan
+.PHONY: flow-home tech synth floorplan place place-global check-floorplan
 
 tech: flow-home $(PLATFORM_COPY)/config.mk
 
@@ -49,7 +49,53 @@ place: tech
 	$(ORFS) clean_place
 	$(ORFS) do-place
 
+# Global placement alone, with the scan chains stitched, as CI runs it
+place-global: tech
+	@test -f $(FLOW_RESULTS)/2_floorplan.odb || { echo "place-global: no 2_floorplan.odb, run make floorplan first"; exit 1; }
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan: flow-home
 	$(ORFS) vars
 	openroad -python -no_init -exit flow/scripts/check_floorplan.py \
-	    --odb $(FLOW_RESULTS)/3_place.odb --vars $(FLOW_OBJECTS)/vars.sh
+	    --odb $(PLACED_ODB) --vars $(FLOW_OBJECTS)/vars.sh
+
+timing-summary: flow-home
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_summary.tcl \
+	    SUMMARY_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_summary_$(STAGE)
+
+# ----------------------------------------------------------------------------
+# Tests and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/paq.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: test test-model test-bench test-flow early
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench \
+	    --out $(SIGNOFF_OUT)/paq-bench
+
+early:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_ODB) \
+	    --out $(SIGNOFF_OUT)/paq-early
+
+# The flow through global placement, then the constraints and taps in
+# every mode and the floorplan targets on that database.
+test-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place-global
+	$(MAKE) early PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Bench and flow run side by side; each half fails the target on its own.
+test:
+	$(MAKE) test-model
+	$(MAKE) -j2 test-bench test-flow

@@ -1772,23 +1772,30 @@ module paq_tb;
   // Main
   // ==========================================================================
 
-  initial begin
-    load_cases();
-    case (test_name)
-      "workload":    test_workload();
-      "context":     test_context();
-      "realign":     test_realign();
-      "resets":      test_resets();
-      "sensitivity": test_sensitivity();
-      "geometry":    test_geometry();
-      "flow":        test_flow();
-      "framing":     test_framing();
-      "registers":   test_registers();
-      default:       fail($sformatf("unknown test '%s'", test_name));
-    endcase
+  // One process per test keeps each generated coroutine small
+  initial load_cases();
+
+  task automatic finish_test();
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");
-    $finish;
+    $finish(0);
+  endtask
+
+  initial begin
+    #0;
+    if (!(test_name inside {"workload", "context", "realign", "resets", "sensitivity",
+                            "geometry", "flow", "framing", "registers"}))
+      fail($sformatf("unknown test '%s'", test_name));
   end
+
+  initial begin #0; if (test_name == "workload")    begin test_workload();    finish_test(); end end
+  initial begin #0; if (test_name == "context")     begin test_context();     finish_test(); end end
+  initial begin #0; if (test_name == "realign")     begin test_realign();     finish_test(); end end
+  initial begin #0; if (test_name == "resets")      begin test_resets();      finish_test(); end end
+  initial begin #0; if (test_name == "sensitivity") begin test_sensitivity(); finish_test(); end end
+  initial begin #0; if (test_name == "geometry")    begin test_geometry();    finish_test(); end end
+  initial begin #0; if (test_name == "flow")        begin test_flow();        finish_test(); end end
+  initial begin #0; if (test_name == "framing")     begin test_framing();     finish_test(); end end
+  initial begin #0; if (test_name == "registers")   begin test_registers();   finish_test(); end end
 
 endmodule

@@ -3,8 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set scan_stitch [file join [file dirname [info script]] scan_stitch.tcl]
-if { [file exists $scan_stitch] } {
-  source $scan_stitch
-} else {
-  puts "global_place: $scan_stitch not found, scan chains are left unstitched"
+if { ![file exists $scan_stitch] } {
+  utl::error FLW 920 "global_place: $scan_stitch not found"
 }
+source $scan_stitch
