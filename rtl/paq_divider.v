@@ -85,12 +85,20 @@ module paq_divider #(
 
             // The last stage needs only the compare.
             if (stage < QUO_WIDTH - 1) begin : carry
-                wire [DEN_WIDTH+1:0] difference = {1'b0, trial} - {2'b0, divisor};
+                wire [DEN_WIDTH:0]   difference;
+                wire                 borrow;
 
                 reg  [DEN_WIDTH-1:0] remainder_q;
                 reg  [DEN_WIDTH-1:0] divisor_q;
 
-                assign take = ~difference[DEN_WIDTH+1];
+                paq_select_subtract #(.WIDTH(DEN_WIDTH + 1)) u_subtract (
+                    .minuend    (trial),
+                    .subtrahend ({1'b0, divisor}),
+                    .difference (difference),
+                    .borrow     (borrow)
+                );
+
+                assign take = ~borrow;
 
                 always @(posedge clk) begin
                     remainder_q <= take ? difference[DEN_WIDTH-1:0] : trial[DEN_WIDTH-1:0];

@@ -334,12 +334,14 @@ module paq_moment #(
 
     generate
         for (field = 0; field < 3; field = field + 1) begin : update_linear_gen
-            wire [15:0] kept = fetch_row_first ? 16'd0 : fetch_entry[16*field +: 16];
-            assign update_sum_next[16*field +: 16] = kept + {4'd0, fetch_linear[12*field +: 12]};
+            wire [15:0] fresh = {4'd0, fetch_linear[12*field +: 12]};
+            wire [15:0] added = fetch_entry[16*field +: 16] + fresh;
+            assign update_sum_next[16*field +: 16] = fetch_row_first ? fresh : added;
         end
         for (field = 0; field < 5; field = field + 1) begin : update_square_gen
-            wire [23:0] kept = fetch_row_first ? 24'd0 : fetch_entry[48 + 24*field +: 24];
-            assign update_sum_next[48 + 24*field +: 24] = kept + {4'd0, fetch_square[20*field +: 20]};
+            wire [23:0] fresh = {4'd0, fetch_square[20*field +: 20]};
+            wire [23:0] added = fetch_entry[48 + 24*field +: 24] + fresh;
+            assign update_sum_next[48 + 24*field +: 24] = fetch_row_first ? fresh : added;
         end
     endgenerate
 

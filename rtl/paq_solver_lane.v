@@ -80,15 +80,15 @@ module paq_solver_lane (
     // Stage 4: product sum, base and rounding
     // ------------------------------------------------------------------------
 
-    // base * 2^16 + 2^15 is a plain concatenation, so it joins the sum as a third term
+    // The base is a whole number of QP steps, so it passes the rounding
+    // unchanged and joins at the clamp, as limits shifted by the base.
     wire signed [41:0] high_term = {product_high_3, 12'd0};
     wire signed [41:0] low_term  = {{12{product_low_3[29]}}, product_low_3};
-    wire signed [41:0] base_term = {{17{base[8]}}, base, 16'h8000};
 
     // The 42-bit sum is split at bit 24, and the carry out of the low half is
     // added in stage 5, so neither stage holds a full-width carry chain.
-    wire [25:0] sum_low  = {2'd0, high_term[23:0]} + {2'd0, low_term[23:0]} + {2'd0, base_term[23:0]};
-    wire [17:0] sum_high = high_term[41:24] + low_term[41:24] + base_term[41:24];
+    wire [25:0] sum_low  = {2'd0, high_term[23:0]} + {2'd0, low_term[23:0]} + 26'h0008000;
+    wire [17:0] sum_high = high_term[41:24] + low_term[41:24];
 
     reg  [17:0] high_4;
     reg  [1:0]  carry_4;
@@ -105,16 +105,24 @@ module paq_solver_lane (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: carry, clamp
+    // Stage 5: carry, clamp, base
     // ------------------------------------------------------------------------
+
+    reg signed [9:0] limit_high;
+    reg signed [9:0] limit_low;
+
+    always @(posedge clk) begin
+        limit_high <= {{2{ofs_max[7]}}, ofs_max} - {base[8], base};
+        limit_low  <= {{2{ofs_min[7]}}, ofs_min} - {base[8], base};
+    end
 
     wire [17:0]        high_5  = high_4 + {16'd0, carry_4};
     wire signed [25:0] value_5 = {high_5, low_4};
 
-    wire signed [25:0] max_wide = {{18{ofs_max[7]}}, ofs_max};
-    wire signed [25:0] min_wide = {{18{ofs_min[7]}}, ofs_min};
-    wire               above    = value_5 > max_wide;
-    wire               below    = value_5 < min_wide;
+    wire signed [25:0] high_wide = {{16{limit_high[9]}}, limit_high};
+    wire signed [25:0] low_wide  = {{16{limit_low[9]}}, limit_low};
+    wire               above     = value_5 > high_wide;
+    wire               below     = value_5 < low_wide;
 
     always @(posedge clk) begin
         if (!valid_4)
@@ -124,7 +132,7 @@ module paq_solver_lane (
         else if (below)
             offset <= ofs_min;
         else
-            offset <= value_5[7:0];
+            offset <= value_5[7:0] + base[7:0];
     end
 
 endmodule
