@@ -13,13 +13,16 @@ FLOW_WORK     := $(CURDIR)/build/flow
 PLATFORM_COPY := $(CURDIR)/build/platform/asap7
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/paq/base
 FLOW_OBJECTS  := $(FLOW_WORK)/objects/asap7/paq/base
+FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/paq/base
 
 # The platform sets DONT_USE_CELLS after the design settings, so the
 # list is given on the command line. DFFHQx4 is added because it has no
 # scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Flow steps run one at a time even under make -j, because the step
+# targets of the flow carry no dependencies between them.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(FLOW_WORK) \
         NUM_CORES=$(THREADS) \
@@ -60,7 +63,8 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 check-floorplan: flow-home
 	$(ORFS) vars
 	openroad -python -no_init -exit flow/scripts/check_floorplan.py \
-	    --odb $(PLACED_ODB) --vars $(FLOW_OBJECTS)/vars.sh
+	    --odb $(PLACED_ODB) --vars $(FLOW_OBJECTS)/vars.sh \
+	    --chains $(FLOW_REPORTS)/scan_chains.txt
 
 timing-summary: flow-home
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_summary.tcl \

@@ -107,7 +107,8 @@ block count and every other field zero.
 
 The runs are listed below with what each covers and the design-review
 finding that it answers. The numbers in the frame column are entries of the
-frame list.
+frame list. The reset run is made with seeds 1 and 2, so that ten runs are
+made in all.
 
 ===========================  ==========  =================================================  =========
 Run (plusargs)               Frames      Covers                                             Finding
@@ -125,16 +126,17 @@ Run (plusargs)               Frames      Covers                                 
                                          of frame 2; a start of frame lost on rec1; frame
                                          numbers skipped, also across the wrap (11 to 0);
                                          the error frames and the sticky bit
-``+test=resets +seed=1``     13, 14, 15  each reset alone and both together at the          R3, R4
-``+test=resets +seed=2``                 minimum length, at 12 delays into each of the
-                                         commit, status read, summary read and frame done
-                                         crossings and into a frame's ingest, in an order
-                                         and phase drawn from the seed; a write and a read
-                                         in the first cycle after ``HRESETn``; a beat
-                                         offered in the first cycle after ``rst_n``; ERROR
-                                         for CORE_STATUS and SUM_LO in reset; a commit
-                                         held over a core reset; settings cleared by a core
-                                         reset and kept over a host reset
+``+test=resets +seed=N``     13, 14, 15  each reset alone and both together at the minimum  R3, R4
+                                         length, at 16 delays of one ``clk`` cycle into
+                                         each of the commit, status read, summary read and
+                                         frame done crossings (40 cycles apart into a
+                                         frame's ingest), in an order and phase drawn from
+                                         the seed; a write and a read in the first cycle
+                                         after ``HRESETn``; a beat offered in the first
+                                         cycle after ``rst_n``; ERROR for CORE_STATUS and
+                                         SUM_LO in reset; a commit held over a core reset;
+                                         settings cleared by a cor reset and kept over a
+                                         host reset
 ``+test=sensitivity``        16 to 19    flat frames, identical trials, coarser trial       R5
                                          scoring better, threshold 0, masking bias
 ``+test=geometry``           20 to 25    partial last block row, narrowest frame (4         none
@@ -150,8 +152,8 @@ Run (plusargs)               Frames      Covers                                 
                                          QP_a, stray beats between frames; error frames,
                                          sticky bit cleared by its read, realignment
 ``+test=registers``          13, 14      reset values, read and write of every register,    R4
-                                         unused bits, writes to read-only registers,
-                                         ERROR for sizes other than word and for unmapped
+                                         unused bits, writes to read-only registers, ERROR
+                                         for sizes other than word and for unmapped
                                          addresses, overlapped transfers, illegal and
                                          limit settings, ``irq`` with and without enable,
                                          IRQ write-one-to-clear, SUM_HI from the last

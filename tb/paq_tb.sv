@@ -114,6 +114,7 @@ module paq_tb;
   // ==========================================================================
 
   string       test_name     = "";
+  string       step_label    = "";
   int          seed          = 1;
   bit          failed        = 1'b0;
   bit          checking      = 1'b0;
@@ -177,6 +178,10 @@ module paq_tb;
   // Device under test
   // ==========================================================================
 
+  logic [63:0] in_tdata  [3];
+  logic        in_tvalid [3];
+  logic        in_tlast  [3];
+  logic [12:0] in_tuser  [3];
   wire  [2:0]  in_tready;
   wire  [63:0] m_ofs_tdata;
   wire         m_ofs_tvalid;
@@ -200,21 +205,21 @@ module paq_tb;
   paq dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .s_src_tdata    (stream[0].tdata),
-    .s_src_tvalid   (stream[0].tvalid),
+    .s_src_tdata    (in_tdata[0]),
+    .s_src_tvalid   (in_tvalid[0]),
     .s_src_tready   (in_tready[0]),
-    .s_src_tlast    (stream[0].tlast),
-    .s_src_tuser    (stream[0].tuser),
-    .s_rec0_tdata   (stream[1].tdata),
-    .s_rec0_tvalid  (stream[1].tvalid),
+    .s_src_tlast    (in_tlast[0]),
+    .s_src_tuser    (in_tuser[0]),
+    .s_rec0_tdata   (in_tdata[1]),
+    .s_rec0_tvalid  (in_tvalid[1]),
     .s_rec0_tready  (in_tready[1]),
-    .s_rec0_tlast   (stream[1].tlast),
-    .s_rec0_tuser   (stream[1].tuser),
-    .s_rec1_tdata   (stream[2].tdata),
-    .s_rec1_tvalid  (stream[2].tvalid),
+    .s_rec0_tlast   (in_tlast[1]),
+    .s_rec0_tuser   (in_tuser[1]),
+    .s_rec1_tdata   (in_tdata[2]),
+    .s_rec1_tvalid  (in_tvalid[2]),
     .s_rec1_tready  (in_tready[2]),
-    .s_rec1_tlast   (stream[2].tlast),
-    .s_rec1_tuser   (stream[2].tuser),
+    .s_rec1_tlast   (in_tlast[2]),
+    .s_rec1_tuser   (in_tuser[2]),
     .m_ofs_tdata    (m_ofs_tdata),
     .m_ofs_tvalid   (m_ofs_tvalid),
     .m_ofs_tready   (m_ofs_tready),
@@ -247,6 +252,7 @@ module paq_tb;
     if (!failed) begin
       failed = 1'b1;
       $display("%0.3f ns  ERROR: %s", $realtime, message);
+      if (step_label != "") $display("    in %s", step_label);
       $display("BENCH FAIL");
     end
     $finish;
@@ -409,7 +415,9 @@ module paq_tb;
   // Input streams
   // ==========================================================================
 
-  stream_item_t pending [3][$];
+  stream_item_t src_queue [$];
+  stream_item_t rec0_queue [$];
+  stream_item_t rec1_queue [$];
   bit           busy [3];
   bit           paused [3];
   bit           release_pause [3];
@@ -433,108 +441,138 @@ module paq_tb;
     end
   end
 
-  for (genvar s = 0; s < 3; s++) begin : stream
-    logic [63:0] tdata  = '0;
-    logic        tvalid = 1'b0;
-    logic        tlast  = 1'b0;
-    logic [12:0] tuser  = '0;
-    wire         tready = in_tready[s];
+  // One queue per stream, because an array of queues was found to corrupt
+  // its neighbours on push_back under Verilator.
+  function automatic void push_item(int s, stream_item_t item);
+    case (s)
+      0:       src_queue.push_back(item);
+      1:       rec0_queue.push_back(item);
+      default: rec1_queue.push_back(item);
+    endcase
+  endfunction
 
-    // offer one beat, returns 0 when the frame was abandoned
-    task automatic offer(input logic [63:0] data, input logic last, input logic [12:0] user,
-                         input int tag, output bit taken);
-      taken = 1'b0;
-      while (gap_percent != 0 && random_below(100) < gap_percent) begin
-        tvalid = 1'b0;
-        @(negedge clk);
-      end
-      tdata  = data;
-      tlast  = last;
-      tuser  = user;
-      tvalid = 1'b1;
+  function automatic int queued(int s);
+    case (s)
+      0:       return src_queue.size();
+      1:       return rec0_queue.size();
+      default: return rec1_queue.size();
+    endcase
+  endfunction
 
-      forever begin
-        #(clk_period / 4.0);
-        if (tready) break;
-        @(negedge clk);
-        if (abort_stream[s]) begin
-          abort_stream[s] = 1'b0;
-          tvalid = 1'b0;
-          return;
-        end
-      end
+  function automatic stream_item_t take_item(int s);
+    stream_item_t item;
+    case (s)
+      0:       item = src_queue.pop_front();
+      1:       item = rec0_queue.pop_front();
+      default: item = rec1_queue.pop_front();
+    endcase
+    return item;
+  endfunction
 
-      if (tag >= 0) begin
-        if (tag_first[tag] < 0 || cycle < tag_first[tag]) tag_first[tag] = cycle;
-        if (cycle > tag_last[tag]) tag_last[tag] = cycle;
-        if (s == 0) tag_accepted[tag]++;
-      end
+  // offer one beat on a stream, taken stays 0 when the frame is abandoned
+  task automatic offer(int s, logic [63:0] data, logic last, logic [12:0] user, int tag, output bit taken);
+    taken = 1'b0;
+    while (gap_percent != 0 && random_below(100) < gap_percent) begin
+      in_tvalid[s] = 1'b0;
       @(negedge clk);
-      taken = 1'b1;
-      tvalid = 1'b0;
-    endtask
+    end
+    in_tdata[s]  = data;
+    in_tlast[s]  = last;
+    in_tuser[s]  = user;
+    in_tvalid[s] = 1'b1;
 
-    initial begin : driver
-      stream_item_t item;
-      logic [63:0]  data;
-      logic [12:0]  user;
-      logic         last;
-      bit           taken;
-      int           line_beats;
-
+    forever begin
+      #(clk_period / 4.0);
+      if (in_tready[s]) break;
       @(negedge clk);
-      forever begin
-        if (pending[s].size() == 0) begin
-          busy[s] = 1'b0;
-          tvalid = 1'b0;
-          @(negedge clk);
-          continue;
-        end
-
-        item = pending[s].pop_front();
-        busy[s] = 1'b1;
+      if (abort_stream[s]) begin
         abort_stream[s] = 1'b0;
-        line_beats = 2 * item.cols;
-
-        // stray beats ahead of the start of frame
-        for (int j = 0; j < item.junk; j++) begin
-          data = {random_word(), random_word()};
-          offer(data, 1'b0, {8'(random_word()), 4'(item.number), 1'b0}, -1, taken);
-        end
-
-        for (int b = 0; b < item.beats; b++) begin
-          if (b == item.pause_at) begin
-            tvalid = 1'b0;
-            paused[s] = 1'b1;
-            while (!release_pause[s]) @(negedge clk);
-            release_pause[s] = 1'b0;
-            paused[s] = 1'b0;
-          end
-
-          for (int i = 0; i < 8; i++)
-            data[8 * i +: 8] = pixel(item.seed, (b % line_beats) * 8 + i, b / line_beats, s);
-          last = (b % line_beats) == line_beats - 1;
-          if (b == item.early_tlast) last = 1'b1;
-          if (b == item.missing_tlast) last = 1'b0;
-          user[0]    = b == 0 && !item.drop_sof;
-          user[4:1]  = 4'(item.number);
-          user[12:5] = b == 0 ? 8'(item.qp) : 8'(random_word());
-
-          offer(data, last, user, item.tag, taken);
-          if (!taken) break;
-        end
+        in_tvalid[s] = 1'b0;
+        return;
       end
     end
-  end
 
-  function automatic stream_item_t make_item(frame_t f, int number, int s, int tag);
+    if (tag >= 0) begin
+      if (tag_first[tag] < 0 || cycle < tag_first[tag]) tag_first[tag] = cycle;
+      if (cycle > tag_last[tag]) tag_last[tag] = cycle;
+      if (s == 0) tag_accepted[tag]++;
+    end
+    @(negedge clk);
+    taken = 1'b1;
+    in_tvalid[s] = 1'b0;
+  endtask
+
+  // Each stream runs its own copy of this task, so its locals must be
+  // automatic. Statics of an initial block in a generate loop were found
+  // shared between the copies under Verilator.
+  task automatic drive_stream(int s);
+    stream_item_t item;
+    logic [63:0]  data;
+    logic [12:0]  user;
+    logic         last;
+    bit           taken;
+    int           line_beats;
+
+    in_tdata[s]  = '0;
+    in_tvalid[s] = 1'b0;
+    in_tlast[s]  = 1'b0;
+    in_tuser[s]  = '0;
+    @(negedge clk);
+    forever begin
+      if (queued(s) == 0) begin
+        busy[s] = 1'b0;
+        in_tvalid[s] = 1'b0;
+        @(negedge clk);
+        continue;
+      end
+
+      item = take_item(s);
+      busy[s] = 1'b1;
+      abort_stream[s] = 1'b0;
+      line_beats = 2 * item.cols;
+
+      // stray beats ahead of the start of frame
+      for (int j = 0; j < item.junk; j++) begin
+        data = {random_word(), random_word()};
+        offer(s, data, 1'b0, {8'(random_word()), 4'(item.number), 1'b0}, -1, taken);
+      end
+
+      for (int b = 0; b < item.beats; b++) begin
+        if (b == item.pause_at) begin
+          in_tvalid[s] = 1'b0;
+          paused[s] = 1'b1;
+          while (!release_pause[s]) @(negedge clk);
+          release_pause[s] = 1'b0;
+          paused[s] = 1'b0;
+        end
+
+        for (int i = 0; i < 8; i++)
+          data[8 * i +: 8] = pixel(item.seed, (b % line_beats) * 8 + i, b / line_beats, s);
+        last = (b % line_beats) == line_beats - 1;
+        if (b == item.early_tlast) last = 1'b1;
+        if (b == item.missing_tlast) last = 1'b0;
+        user[0]    = b == 0 && !item.drop_sof;
+        user[4:1]  = 4'(item.number);
+        user[12:5] = b == 0 ? 8'(item.qp) : 8'(random_word());
+
+        offer(s, data, last, user, item.tag, taken);
+        if (!taken) break;
+      end
+    end
+  endtask
+
+  initial drive_stream(0);
+  initial drive_stream(1);
+  initial drive_stream(2);
+
+  function automatic stream_item_t make_item(frame_t f, int number, int stream_index, int tag);
     stream_item_t item;
     item.seed          = f.seed;
     item.cols          = f.cols;
     item.lines         = f.lines;
     item.beats         = 2 * f.cols * f.lines;
     item.number        = number & 15;
-    item.qp            = s == 0 ? f.qp_base : s == 1 ? f.qp_a : f.qp_b;
+    item.qp            = stream_index == 0 ? f.qp_base : stream_index == 1 ? f.qp_a : f.qp_b;
     item.drop_sof      = 1'b0;
     item.early_tlast   = -1;
     item.missing_tlast = -1;
@@ -551,15 +589,19 @@ module paq_tb;
   endfunction
 
   function automatic int queue_frame(frame_t f, int number);
-    int tag;
+    stream_item_t item;
+    int           tag;
     tag = new_tag();
-    for (int s = 0; s < 3; s++) pending[s].push_back(make_item(f, number, s, tag));
+    for (int s = 0; s < 3; s++) begin
+      item = make_item(f, number, s, tag);
+      push_item(s, item);
+    end
     return tag;
   endfunction
 
   function automatic bit streams_idle();
     for (int s = 0; s < 3; s++)
-      if (pending[s].size() != 0 || busy[s]) return 1'b0;
+      if (queued(s) != 0 || busy[s]) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -976,6 +1018,14 @@ module paq_tb;
     end
   endtask
 
+  // wait for the event of the last frame answered, then clear it
+  task automatic clear_frame_done();
+    poll(ADDR_IRQ, 32'h1, 32'h1, 100, "frame done event");
+    reg_expect(ADDR_IRQ, 32'h1 | (32'(last_answered) << 4), 32'hF1);
+    reg_write(ADDR_IRQ, 32'h1);
+    reg_expect(ADDR_IRQ, 32'h0, 32'h1);
+  endtask
+
   task automatic expect_idle_status();
     logic [31:0] status;
     reg_read(ADDR_CORE_STATUS, status);
@@ -999,14 +1049,16 @@ module paq_tb;
 
   task automatic core_reset(int length);
     core_reset_begin();
-    repeat (length) @(negedge clk);
+    repeat (length) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
   endtask
 
   task automatic host_reset(int length);
     HRESETn = 1'b0;
     ahb_idle();
-    repeat (length) @(negedge HCLK);
+    repeat (length) @(posedge HCLK);
+    @(negedge HCLK);
     HRESETn = 1'b1;
   endtask
 
@@ -1146,12 +1198,12 @@ module paq_tb;
     for (int s = 0; s < 3; s++) begin
       item = make_item(lost, 2, s, -1);
       if (s == 2) item.pause_at = item.beats - 1;
-      pending[s].push_back(item);
+      push_item(s, item);
       item = make_item(lost, 3, s, -1);
       item.seed = 101;
       if (s == 0) item.pause_at = 1;
       if (s == 1) item.pause_at = 0;
-      pending[s].push_back(item);
+      push_item(s, item);
     end
     next_number = 4;
     wait_paused(20000);
@@ -1171,7 +1223,7 @@ module paq_tb;
       item = make_item(lost, 6, s, -1);
       item.seed = 102;
       if (s == 2) item.drop_sof = 1'b1;
-      pending[s].push_back(item);
+      push_item(s, item);
     end
     expect_error(6);
     next_number = 7;
@@ -1196,7 +1248,14 @@ module paq_tb;
     expect_idle_status();
   endtask
 
-  int frame_select = 0;
+  string reset_names [3]    = '{"core", "host", "core and host"};
+  string crossing_names [5] = '{"commit", "status read", "summary read", "frame done", "ingest"};
+  int    frame_select  = 0;
+  int sweep_errors  = 0;
+  int sweep_cut     = 0;
+  int sweep_kept    = 0;
+  int sweep_lost    = 0;
+  int sweep_commits = 0;
 
   // one step of the reset sweep: a reset at a given delay into a crossing
   task automatic sweep_step(int crossing, int kind, int delay);
@@ -1214,6 +1273,8 @@ module paq_tb;
 
     core   = kind != RESET_HOST;
     host   = kind != RESET_CORE;
+    step_label = $sformatf("reset sweep step: %s reset %0d clk cycles into the %s crossing",
+                           reset_names[kind], delay, crossing_names[crossing]);
     id     = 13 + frame_select;
     entry  = last_answered;
     entry_low = ring[entry][31:0];
@@ -1232,12 +1293,14 @@ module paq_tb;
         fork
           ahb_run();
           begin
-            repeat (delay) @(negedge HCLK);
+            repeat (delay) @(negedge clk);
             repeat (random_below(3)) @(negedge clk);
             apply_reset(kind);
           end
         join
         result = ahb_list[0];
+        sweep_errors += result.error;
+        sweep_cut    += result.aborted;
         if (result.aborted && !host)
           fail("AHB transfer aborted without a host reset");
         if (result.error && (crossing == CROSS_COMMIT || !core))
@@ -1256,7 +1319,7 @@ module paq_tb;
         while (!m_ofs_tvalid) @(negedge clk);
         ready_mode = 0;
         while (tag_answer[tag] < 0) @(negedge clk);
-        repeat (delay) @(negedge HCLK);
+        repeat (delay) @(negedge clk);
         repeat (random_below(3)) @(negedge clk);
         apply_reset(kind);
       end
@@ -1279,6 +1342,7 @@ module paq_tb;
     poll(ADDR_COMMIT, 32'h3, 32'h0, 400, "commit after a reset");
     commit_outstanding = 1'b0;
     reg_read(ADDR_CORE_STATUS, status);
+    if (core && crossing == CROSS_COMMIT) sweep_commits += status[0];
     if (core && crossing != CROSS_COMMIT && status[0] !== 1'b0)
       fail($sformatf("settings still valid after a core reset (CORE_STATUS %h)", status));
     if (!core && status[0] !== 1'b1)
@@ -1292,6 +1356,10 @@ module paq_tb;
       fail($sformatf("IRQ %h after a reset with no frame done", data));
     if (done_frame && data[0] === 1'b1 && data[7:4] !== 4'(number))
       fail($sformatf("IRQ %h, expected frame %0d", data, number));
+    if (crossing == CROSS_DONE) begin
+      sweep_kept += data[0];
+      sweep_lost += !data[0];
+    end
     if (data[0]) begin
       reg_write(ADDR_IRQ, 32'h1);
       repeat (40) @(negedge HCLK);
@@ -1308,7 +1376,7 @@ module paq_tb;
     run_frame(id, tag);
     number = (next_number - 1) & 15;
     wait_answered(20000);
-    repeat (12) @(negedge HCLK);
+    poll(ADDR_IRQ, 32'h1, 32'h1, 100, "frame done event");
     reg_expect(ADDR_IRQ, 32'h1 | (32'(number) << 4), 32'hF1);
     if (irq !== 1'b1) fail("irq low with a frame done and CTRL.irq_enable set");
     reg_write(ADDR_IRQ, 32'h1);
@@ -1333,7 +1401,7 @@ module paq_tb;
     reg_write(ADDR_CTRL, 32'h1);
     run_frame(13, tag);
     wait_answered(20000);
-    reg_write(ADDR_IRQ, 32'h1);
+    clear_frame_done();
 
     // a write in the first cycle after the host reset
     @(negedge HCLK);
@@ -1376,7 +1444,7 @@ module paq_tb;
     wait_answered(20000);
     check_ring();
     restore_host();
-    reg_write(ADDR_IRQ, 32'h1);
+    clear_frame_done();
 
     // a core reset alone, with accesses during it
     core_reset_begin();
@@ -1401,7 +1469,7 @@ module paq_tb;
     check_ring();
     run_frame(14, tag);
     wait_answered(20000);
-    reg_write(ADDR_IRQ, 32'h1);
+    clear_frame_done();
 
     // A beat is offered in the first cycle after a core reset. It waits ten
     // cycles into the reset so that the synchronizer has acted.
@@ -1418,7 +1486,7 @@ module paq_tb;
     next_number = 10;
     commit(committed);
     wait_answered(20000);
-    reg_write(ADDR_IRQ, 32'h1);
+    clear_frame_done();
 
     // both resets together
     @(negedge HCLK);
@@ -1432,12 +1500,12 @@ module paq_tb;
     commit(committed);
     run_frame(14, tag);
     wait_answered(20000);
-    reg_write(ADDR_IRQ, 32'h1);
+    clear_frame_done();
 
     // every delay into every crossing, in a seeded order
     for (int crossing = 0; crossing < 5; crossing++)
       for (int kind = 0; kind < 3; kind++)
-        for (int delay = 0; delay < 12; delay++)
+        for (int delay = 0; delay < 16; delay++)
           order.push_back(crossing * 100 + kind * 20 + delay);
     for (int i = order.size() - 1; i > 0; i--) begin
       int j;
@@ -1451,6 +1519,8 @@ module paq_tb;
     foreach (order[i])
       sweep_step(order[i] / 100, (order[i] % 100) / 20, order[i] % 20);
     check_ring();
+    $display("reset sweep: %0d steps, %0d reads ended with ERROR, %0d transfers cut, frame done kept %0d lost %0d, commit taken after a core reset %0d of 24",
+             order.size(), sweep_errors, sweep_cut, sweep_kept, sweep_lost, sweep_commits);
   endtask
 
   // insensitive blocks: flat, identical trials, coarser trial better, threshold 0
@@ -1516,7 +1586,7 @@ module paq_tb;
     for (int s = 0; s < 3; s++) begin
       item = make_item(broken, next_number, s, -1);
       if (s == 1) item.early_tlast = 2 * broken.cols + 3;
-      pending[s].push_back(item);
+      push_item(s, item);
     end
     expect_error(next_number);
     next_number++;
@@ -1528,7 +1598,7 @@ module paq_tb;
     for (int s = 0; s < 3; s++) begin
       item = make_item(broken, next_number, s, -1);
       if (s == 0) item.missing_tlast = 2 * broken.cols - 1;
-      pending[s].push_back(item);
+      push_item(s, item);
     end
     expect_error(next_number);
     next_number++;
@@ -1540,7 +1610,7 @@ module paq_tb;
     for (int s = 0; s < 3; s++) begin
       item = make_item(broken, next_number, s, -1);
       item.beats = 2 * broken.cols * (broken.lines - 12);
-      pending[s].push_back(item);
+      push_item(s, item);
     end
     expect_error(next_number);
     next_number++;
@@ -1568,9 +1638,11 @@ module paq_tb;
     // stray beats between frames on rec1, the frame itself is intact
     item = make_item(frames[35], next_number, 2, -1);
     item.junk = 3;
-    pending[0].push_back(make_item(frames[35], next_number, 0, -1));
-    pending[1].push_back(make_item(frames[35], next_number, 1, -1));
-    pending[2].push_back(item);
+    push_item(2, item);
+    item = make_item(frames[35], next_number, 0, -1);
+    push_item(0, item);
+    item = make_item(frames[35], next_number, 1, -1);
+    push_item(1, item);
     expect_frame(35, next_number, -1);
     next_number++;
     wait_answered(20000);
@@ -1581,7 +1653,7 @@ module paq_tb;
     for (int s = 0; s < 3; s++) begin
       item = make_item(broken, next_number, s, -1);
       if (s == 2) item.missing_tlast = item.beats - 1;
-      pending[s].push_back(item);
+      push_item(s, item);
     end
     expect_error(next_number);
     next_number++;

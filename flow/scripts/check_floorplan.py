@@ -417,6 +417,89 @@ def check_keepouts(block, settings):
           f"{' (' + '; '.join(intrusions[:3]) + ')' if intrusions else ''}")
 
 
+SCAN_CHAINS    = 8
+SCAN_DOMAINS   = ("clk", "hclk")
+SCAN_MASTER    = re.compile(r"^SDFHx\d+_ASAP7_75t_")
+SYNC_STAGE     = re.compile(r"stage[12]_q")
+
+
+def read_chains(path):
+    if not os.path.isfile(path):
+        stop(f"cannot read scan chain report {path}")
+    chains = {}
+    flops = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain" and len(words) == 5:
+                chains[int(words[1])] = (words[2], int(words[3]))
+            elif words[0] == "flop" and len(words) == 4:
+                flops.setdefault(int(words[1]), []).append(words[3])
+            else:
+                stop(f"{path}: unparsed line '{line.strip()}'")
+    return chains, flops
+
+
+def check_chains(block, path):
+    chains, flops = read_chains(path)
+    check(sorted(chains) == list(range(SCAN_CHAINS)), "chains", f"{SCAN_CHAINS} chains reported ({sorted(chains)})")
+    for index, (domain, length) in sorted(chains.items()):
+        members = flops.get(index, [])
+        check(domain in SCAN_DOMAINS and length == len(members) and length > 0, "chains",
+              f"chain {index} in {domain}, {length} flip-flops listed as {len(members)}")
+        if members:
+            check(not SYNC_STAGE.search(members[-1]), "chains", f"chain {index} ends on {members[-1]}, not a synchronizer stage")
+
+    listed = [name.replace("\\", "") for members in flops.values() for name in members]
+    scan_flops = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()
+                  if SCAN_MASTER.match(inst.getMaster().getName())}
+    plain_flops = [inst.getName() for inst in block.getInsts()
+                   if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+                   and not SCAN_MASTER.match(inst.getMaster().getName())
+                   and not inst.getMaster().getName().startswith("ICG")]
+    check(not plain_flops, "chains", f"no flip-flop without scan ({len(plain_flops)} found{': ' + ', '.join(plain_flops[:3]) if plain_flops else ''})")
+    check(len(listed) == len(set(listed)) and set(listed) == set(scan_flops), "chains",
+          f"every one of the {len(scan_flops)} scan flip-flops on exactly one chain ({len(listed)} listed)")
+
+    tied = []
+    for name, inst in scan_flops.items():
+        pin = inst.findITerm("SI")
+        net = pin.getNet() if pin else None
+        drivers = [term.getInst().getMaster().getName() for term in net.getITerms()
+                   if term.isOutputSignal()] if net else []
+        if net is None or any(master.startswith("TIE") for master in drivers):
+            tied.append(name)
+    check(not tied, "chains", f"no scan input left tied ({len(tied)} tied{': ' + ', '.join(tied[:3]) if tied else ''})")
+
+
+def check_supply_connections(block):
+    loose = []
+    for inst in block.getInsts():
+        for term in inst.getITerms():
+            kind = term.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = term.getNet()
+            if net is None or net.getSigType() != kind:
+                loose.append(f"{inst.getName()}/{term.getMTerm().getName()}")
+    check(not loose, "supply", f"every power and ground pin on a supply net of its kind ({len(loose)} loose"
+          f"{': ' + ', '.join(loose[:3]) if loose else ''})")
+
+
+def check_macro_overlap(block):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    overlaps = []
+    for first in range(len(macros)):
+        for second in range(first + 1, len(macros)):
+            a = macros[first].getBBox()
+            b = macros[second].getBBox()
+            if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                overlaps.append(f"{macros[first].getName()} and {macros[second].getName()}")
+    check(not overlaps, "macro", f"no two macros overlap{' (' + '; '.join(overlaps[:3]) + ')' if overlaps else ''}")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -427,6 +510,7 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--vars", required=True, help="vars.sh written by the flow's 'make vars'")
+    parser.add_argument("--chains", required=True, help="scan chain report written by scan_stitch.tcl")
     args = parser.parse_args()
 
     settings = read_vars(args.vars)
@@ -440,6 +524,9 @@ def main():
     check_layers(block, settings)
     check_reservation(block)
     check_keepouts(block, settings)
+    check_macro_overlap(block)
+    check_supply_connections(block)
+    check_chains(block, args.chains)
 
     for line in passes:
         print(f"check_floorplan: ok    {line}")

@@ -7,3 +7,6 @@ if { ![file exists $scan_stitch] } {
   utl::error FLW 920 "global_place: $scan_stitch not found"
 }
 source $scan_stitch
+
+# Scan and placement buffers are new since the grid was built
+global_connect

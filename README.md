@@ -1,0 +1,78 @@
+# Hasselt-PAQ
+
+Hasselt-PAQ is the perceptual quality lookahead engine of a broadcast encoder.
+For every 16x16 block of a frame it measures the structural similarity of two
+trial encodes against the source and returns one signed QP offset per block, so
+that every block reaches one quality target while the frame's mean offset stays
+rate neutral. The engine is one flat hard block, level `paq`, on ASAP7 with
+seven metal layers (M1 to M7) and a 1.0 GHz core clock, with twelve SRAM macros.
+
+![Placed layout of paq](runs/paq_placed.png)
+
+The block is **not signed off**. It is placed on its floorplan at full size; the
+clock tree, routing and the full sign-off run are the next work (see Status).
+
+## Targets and results
+
+Each figure names the run that gave it (see `runs/README.rst`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, placed WNS within 50 ps | see run table | r04 placement |
+| Fabric clock `hclk` | 400 MHz | met at placement | r04 placement |
+| Instances | about 50,000 planned, 150,000 allowed | 86,637 synthesized cells at LANES = 4 | r01 |
+| Ingest lanes | 4 to 8 | 4 | r01 |
+| Outline | W = 1.25 H, 46% start utilization | see run table | r04 placement |
+| Layers | M1 to M7, reserved M7 tracks free | held by the floorplan check | r04 placement |
+| Vt | SLVT at most 32% of instances | 12.8% of synthesized cells | r01 |
+| Ingest, solve, sustained frame | 518,400 lane-cycles, 3,500, +3,500 | not yet measured (bench open) | |
+| Static IR drop | 3% per rail | not yet run | |
+
+## Status
+
+Closed: the specification, the bit-exact reference model, the full RTL at
+LANES = 4, the seven-layer technology set-up, the floorplan with its macro
+placement, edge pins, M7 reservation and edge-fed grid, scan insertion, and
+placement at 1.0 GHz.
+
+Open, listed in `signoff/pending`: the top-level bench on the RTL, coverage and
+mutants, clock tree, routing, GDS and the hand-off views, and every layout,
+timing and deck check of the full sign-off run.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review, verification plan |
+| `rtl/` | Verilog of every unit, one module per file; `rtl/macros/` holds the SRAM models and the clock-gate cell model |
+| `model/` | bit-exact Python reference model |
+| `tb/`, `tests/` | top-level testbench, model tests, the case generator and its generated cases, scan flush simulation |
+| `constraints/` | SDC of the modes `func` and `shift` |
+| `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, seven-layer technology generator, floorplan check |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the installed tools below and nothing from a package
+registry except pytest.
+
+| Tool | Use |
+|---|---|
+| `signoff` | the project's sign-off; only `SIGNOFF PASS` is signed off |
+| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys | synthesis, floorplan, placement |
+| Verilator, Icarus Verilog | bench (through `signoff`), scan flush simulation |
+| Python 3 with pytest | reference model and its tests, case generator |
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make test` | the test command: model tests, then `signoff run signoff/paq.toml --only lock,design,bench` beside the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make synth floorplan place` | the flow stage by stage, each from the saved database of the one before |
+| `make check-floorplan` | floorplan, pin, layer, keep-out and M7 reservation targets on the placed database |
+| `make timing-summary STAGE=3_place` | failing endpoints by unit at a stage |
+| `python3 tests/gen_cases.py` | regenerates `tests/cases/expected.hex` from `tests/cases/frames.lst` |
+
+`build/` holds every result and is not committed. The thread count of the
+flow is pinned by `THREADS` (8), so runs repeat exactly.
