@@ -68,7 +68,8 @@ check-floorplan: flow-home
 
 timing-summary: flow-home
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_summary.tcl \
-	    SUMMARY_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_summary_$(STAGE)
+	    SUMMARY_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_summary_$(STAGE) \
+	    $(if $(SDC),SUMMARY_SDC=$(SDC))
 
 # ----------------------------------------------------------------------------
 # Tests and sign-off

@@ -58,6 +58,7 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases/frames.lst",
       "tests/cases/expected.hex"
     ],
     "seconds": 40,

@@ -231,3 +231,57 @@ The bench cannot see the last record write, so ``solve_cycles`` also
 includes the latency of the moment and similarity pipelines after the last
 beat. It is therefore an upper bound of the solve time that the
 specification defines.
+
+6 Results
+=========
+
+The runs below were made on the RTL with ``LANES`` = 4 (``PAQ_LANES`` = 4)
+under Verilator 5.046, each at ``+period_ns=1.0``. Times are wall-clock
+seconds of the simulation alone, with the C++ built at ``-Os``. Built at
+``-O0`` the same runs take 33 s to 39 s together, with the machine shared.
+
+=======================  ======  ============  ========
+Run                      Result  clk cycles    Time (s)
+=======================  ======  ============  ========
+test=workload            pass    263,301       1.54
+test=context             pass    15,941        0.15
+test=realign             pass    6,636         0.05
+test=resets,seed=1       pass    151,308       0.80
+test=resets,seed=2       pass    151,350       0.77
+test=sensitivity         pass    6,216         0.07
+test=geometry            pass    135,606       0.77
+test=flow,seed=3         pass    18,481        0.16
+test=framing             pass    8,286         0.09
+test=registers           pass    4,563         0.05
+=======================  ======  ============  ========
+
+The workload run printed the figures below.
+
+==============  =========
+Figure          Value
+==============  =========
+ingest_cycles   129,600
+solve_cycles    3,476
+lanes           4
+frame_cycles    129,601
+==============  =========
+
+At four lanes the first block row of the second frame completes about 3,840
+cycles after its first beat, later than the end of the first frame's solve,
+so the second frame is not held at the join and ``frame_cycles`` exceeds the
+ingest time by one cycle.
+
+Every run also passed from a random start state and from all ones
+(``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``), and the reset
+run passed with seeds 3 to 10 and the flow run with seeds 1 to 8. In the
+reset run with seed 1, 4 of the reads ended with ERROR, 63 transfers were cut
+by ``HRESETn``, the frame-done event was kept in 16 steps and lost in 32, and
+a commit in flight was taken after a core reset in 11 of 24 steps.
+
+Each check was seen to fail on a bad input: an altered offset and an altered
+summary in the expected results, a short and a missing results file, an
+unknown run name, and a stand-in design that changes ``m_ofs_tdata`` while
+stalled, raises ``tready`` without settings, gives a one-cycle ERROR response
+or holds ``HREADYOUT`` low outside a transfer. The watchdog itself has not
+fired, because every wait in the bench has its own, shorter limit.
+Simulation of the netlists, coverage and mutants are left to the sign-off.

@@ -502,9 +502,8 @@ module paq_tb;
     in_tvalid[s] = 1'b0;
   endtask
 
-  // Each stream runs its own copy of this task, so its locals must be
-  // automatic. Statics of an initial block in a generate loop were found
-  // shared between the copies under Verilator.
+  // Each stream runs its own copy of this task. Keep its locals automatic,
+  // because Verilator was seen to share the statics of per-stream copies.
   task automatic drive_stream(int s);
     stream_item_t item;
     logic [63:0]  data;
@@ -745,7 +744,7 @@ module paq_tb;
   // ==========================================================================
 
   // Every tready must be low from a few cycles into a core reset until a
-  // commit is issued; a commit held over the reset may complete on its own.
+  // commit is issued. A commit held over the reset may complete on its own.
   bit tready_allowed     = 1'b0;
   bit commit_outstanding = 1'b0;
   int core_reset_age     = 0;

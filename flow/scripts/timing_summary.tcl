@@ -3,7 +3,11 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(SUMMARY_STAGE).odb $::env(SUMMARY_STAGE).sdc
+set sdc_name $::env(SUMMARY_STAGE).sdc
+if { [info exists ::env(SUMMARY_SDC)] } {
+  set sdc_name $::env(SUMMARY_SDC)
+}
+load_design $::env(SUMMARY_STAGE).odb $sdc_name
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

@@ -1,0 +1,73 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of runs
+.. ----------------------------------------------------------------------------
+
+==================
+Hasselt-PAQ Runs
+==================
+
+Every run that decided something is listed below, with its record. Timing is
+at the SS corner with placement parasitics and ideal clocks unless the stage
+says otherwise. WNS, TNS and hold are in ps. Area is the standard-cell area in
+um2 without macros.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01 LANES = 8
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 12,456
+     - r01_first_synthesis.rst
+   * - r01 LANES = 4
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 11,424
+     - r01_first_synthesis.rst
+   * - r02 round 1
+     - detailed placement
+     - -164.9
+     - -11,227
+     - -13.0
+     - not routed
+     - not routed
+     - 12,970
+     - r02_placement.rst
+   * - r02 round 2
+     - detailed placement
+     - -85.6
+     - -9,645
+     - -12.4
+     - not routed
+     - not routed
+     - not kept
+     - r02_placement.rst
+   * - r02 round 3
+     - detailed placement with setup repair
+     - -5.1
+     - -38.6
+     - -12.5
+     - not routed
+     - not routed
+     - 12,838
+     - r02_placement.rst
+
+Hold figures before the clock tree are with ideal clocks and are not repaired
+at this stage. The placed design of round 3 is the picture in the README.
