@@ -84,7 +84,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,goals,mutants \
 	    --out $(SIGNOFF_OUT)/paq-bench
 
 early:

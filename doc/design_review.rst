@@ -45,14 +45,14 @@ runs are named by their plusargs (see the verification plan).
      - high
      - Four-phase request and acknowledge on levels. A domain in reset holds
        both low, and crossing data is held without reset (specification 7.3).
-     - bench ``test=resets`` (several seeds)
+     - bench ``test=resets`` (two seeds)
    * - R4
      - A two-stage synchronizer on ``HRESETn`` drops the first AHB transfer
        after the reset is released.
      - high
      - ``HRESETn`` is used directly as a synchronous reset on the host side
        (specification 7.2).
-     - bench ``test=resets``
+     - bench ``test=resets`` and ``test=registers``
    * - R5
      - With threshold 0 a flat block divides by zero, and a coarser trial that
        scores better gets a slope of the wrong sign.
@@ -60,7 +60,7 @@ runs are named by their plusargs (see the verification plan).
      - A block is insensitive when ``q_a - q_b`` is at most the threshold
        (signed, inclusive), and QP_b not above QP_a is a framing error
        (specification 3.4, 5.3).
-     - model tests, bench ``test=quality``
+     - model tests, bench ``test=sensitivity`` and ``test=framing``
    * - R6
      - The sustained frame period was hidden, since ingest was measured only
        on a frame with a free map.
@@ -73,7 +73,8 @@ runs are named by their plusargs (see the verification plan).
        buffers.
      - medium
      - Channels of 20 um. A row of four banks is about 107 um wide.
-     - placement run (density map, ``signoff run --early`` taps)
+     - placement run r02 (placed picture) and ``signoff run --early`` in CI
+       (taps)
    * - R8
      - The grid is fed only at the die edges, and a drop check fed along every
        M7 strap would read almost nothing.
@@ -93,7 +94,7 @@ runs are named by their plusargs (see the verification plan).
      - none
      - The locked setting is 100,000, so the size check allows 150,000. The
        first synthesis sets ``LANES``.
-     - first synthesis count in the run table
+     - run r01 (86,637 cells at LANES = 4)
 
 2 Second review
 ===============
@@ -116,8 +117,9 @@ settled in the specification and the reference model.
      - high
      - A frame owns the map until its last offset beat is accepted
        (specification 4.3).
-     - bench ``test=geometry`` (random ``m_ofs_tready`` with back-to-back
-       frames)
+     - bench ``test=context`` (a stalled output holding the next frame at
+       its first block row) and ``test=flow`` (a long output stall with
+       frames queued)
    * - S2
      - Signals on M7 run beside reserved tracks that the top fills with
        feedthroughs, and the block's extraction does not see them.
@@ -130,7 +132,8 @@ settled in the specification and the reference model.
      - medium
      - Such frames are sent as all-zero offsets with a no-fit flag in the
        summary (specification 3.7).
-     - model tests, bench ``test=geometry`` (no-fit frames)
+     - model tests, bench ``test=geometry`` and ``test=sensitivity``
+       (no-fit frames)
    * - S4
      - After a frame-number mismatch every stream discarded to its next start,
        which lost an intact frame and answered only one of two missing ones.

@@ -200,6 +200,8 @@ module paq_tb;
   wire         HRESP;
   wire         HREADY = HREADYOUT;
   wire         irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
   wire  [7:0]  scan_out;
 
   paq dut (
@@ -238,8 +240,8 @@ module paq_tb;
     .HREADYOUT      (HREADYOUT),
     .HRESP          (HRESP),
     .irq            (irq),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -688,6 +690,7 @@ module paq_tb;
     case (ready_mode)
       0:       m_ofs_tready = 1'b1;
       1:       m_ofs_tready = random_below(100) < ready_percent;
+      3:       m_ofs_tready = cycle[0];
       default: m_ofs_tready = 1'b0;
     endcase
 
@@ -737,6 +740,21 @@ module paq_tb;
         fail($sformatf("frame %0d (list id %0d) not answered after %0d cycles, %0d beats seen",
                        queue[0].number, queue[0].id, limit, out_beat));
     end
+  endtask
+
+  // hold m_ofs_tready low for some cycles from a given beat of a frame
+  task automatic stall_output(int frames_left, int beat, int length, int limit);
+    longint start;
+    start = cycle;
+    while (!(queue.size() == frames_left && out_beat == beat)) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("beat %0d with %0d frames pending not reached after %0d cycles", beat, frames_left, limit));
+    end
+    ready_mode = 2;
+    repeat (length) @(negedge clk);
+    if (!m_ofs_tvalid) fail($sformatf("m_ofs_tvalid low after a stall of %0d cycles at beat %0d", length, beat));
+    ready_mode = 0;
   endtask
 
   // ==========================================================================
@@ -1563,6 +1581,38 @@ module paq_tb;
     repeat (4000) @(negedge clk);
     ready_mode = 1;
     wait_answered(60000);
+
+    // Stall the output inside frames of 16 beats and release it, so that
+    // the output buffer fills while the solver still has beats in flight.
+    gap_percent = 0;
+    ready_mode  = 0;
+    run_frames({2, 2});
+    stall_output(2, 1, 40, 30000);
+    stall_output(1, 3, 25, 30000);
+    ready_mode = 3;
+    wait_answered(20000);
+    ready_mode = 0;
+    check_ring();
+    expect_idle_status();
+  endtask
+
+  // functional clocks in test_mode, reset synchronizers bypassed
+  task automatic test_testmode();
+    watchdog = 20000;
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    power_on();
+    run_frames({13, 14});
+    wait_answered(5000);
+    check_ring();
+    expect_idle_status();
+
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_running();
+    reg_expect(ADDR_CORE_STATUS, 32'h0, 32'h1);
+    settings_known = 1'b0;
+    run_frames({15, 13});
+    wait_answered(5000);
     check_ring();
     expect_idle_status();
   endtask
@@ -1673,6 +1723,7 @@ module paq_tb;
     frame_t      edge_case;
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0};
     logic [11:0] unmapped [9] = '{12'h018, 12'h01C, 12'h034, 12'h040, 12'h0FC, 12'h180, 12'h184, 12'h800, 12'hFFC};
+    int          order [10]   = '{0, 2, 0, 4, 2, 3, 2, 30, 0, 1};
 
     watchdog = 80000;
     power_on();
@@ -1781,6 +1832,14 @@ module paq_tb;
       apply_settings(bad);
     end
 
+    // every column count at 16 lines
+    edge_case = frames[13];
+    edge_case.lines = 16;
+    for (int c = 0; c < 128; c++) begin
+      edge_case.cols = c;
+      apply_settings(edge_case);
+    end
+
     // the limits themselves are legal
     edge_case.cols = 64;
     edge_case.lines = 512;
@@ -1837,6 +1896,21 @@ module paq_tb;
     reg_expect(ADDR_SUM + 12'(8 * second + 4), ring[first][63:32]);
     reg_expect(ADDR_SUM + 12'h78 + 12'h4, ring[first][63:32]);
     check_ring();
+
+    // summary reads back to back, each address phase taken as the last read ends
+    ahb_list.delete();
+    foreach (order[i]) ahb_list.push_back(ahb_item(1'b0, ADDR_SUM + 12'(4 * order[i]), 32'h0, 3'd2));
+    @(negedge HCLK);
+    ahb_run();
+    second = 0;
+    foreach (order[i]) begin
+      if (order[i] % 2 == 0) second = order[i] / 2;
+      data = order[i] % 2 ? ring[second][63:32] : ring[second][31:0];
+      if (ahb_list[i].error || ahb_list[i].rdata !== data)
+        fail($sformatf("back-to-back read %0d of %s reads %h %s, expected %h", i,
+                       register_name(ahb_list[i].addr), ahb_list[i].rdata,
+                       ahb_list[i].error ? "ERROR" : "OKAY", data));
+    end
   endtask
 
   // ==========================================================================
@@ -1855,7 +1929,7 @@ module paq_tb;
   initial begin
     #0;
     if (!(test_name inside {"workload", "context", "realign", "resets", "sensitivity",
-                            "geometry", "flow", "framing", "registers"}))
+                            "geometry", "flow", "framing", "registers", "testmode"}))
       fail($sformatf("unknown test '%s'", test_name));
   end
 
@@ -1868,5 +1942,6 @@ module paq_tb;
   initial begin #0; if (test_name == "flow")        begin test_flow();        finish_test(); end end
   initial begin #0; if (test_name == "framing")     begin test_framing();     finish_test(); end end
   initial begin #0; if (test_name == "registers")   begin test_registers();   finish_test(); end end
+  initial begin #0; if (test_name == "testmode")    begin test_testmode();    finish_test(); end end
 
 endmodule

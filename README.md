@@ -18,26 +18,36 @@ Each figure names the run that gave it (see `runs/README.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, placed WNS within 50 ps | see run table | r04 placement |
-| Fabric clock `hclk` | 400 MHz | met at placement | r04 placement |
-| Instances | about 50,000 planned, 150,000 allowed | 86,637 synthesized cells at LANES = 4 | r01 |
-| Ingest lanes | 4 to 8 | 4 | r01 |
-| Outline | W = 1.25 H, 46% start utilization | see run table | r04 placement |
-| Layers | M1 to M7, reserved M7 tracks free | held by the floorplan check | r04 placement |
-| Vt | SLVT at most 32% of instances | 12.8% of synthesized cells | r01 |
-| Ingest, solve, sustained frame | 518,400 lane-cycles, 3,500, +3,500 | not yet measured (bench open) | |
+| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz; placed WNS -50 ps or better | placed WNS -5.1 ps, TNS -0.04 ns (ideal clocks, placement parasitics) | r02 round 3 |
+| Fabric clock `hclk` | 400 MHz | met at placement, worst slack +897 ps | r02 round 3 |
+| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,637 synthesized cells, 87,331 placed (taps aside) | r01, r02 |
+| Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 |
+| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um, 46% at placement | r02 |
+| Edges | streams west, offsets east, AHB-Lite north | held by the floorplan check | r02, CI |
+| Layers | M1 to M7, reserved M7 tracks free | held by the floorplan check (every reserved track obstructed, none used) | r02, CI |
+| Vt | SLVT at most 32% of instances | 8.9% of placed instances | r02 round 3 |
+| Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | bench `test=workload` |
+| Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | bench `test=workload` |
+| Sustained frame | ingest plus at most 3,500 | ingest plus 1 | bench `test=workload` |
 | Static IR drop | 3% per rail | not yet run | |
+
+Figures from the bench come from `signoff run signoff/paq.toml --only bench`
+on the RTL. Placement figures come from `make timing-summary STAGE=3_place`
+on the placed database and are described in `runs/r02_placement.rst`.
 
 ## Status
 
 Closed: the specification, the bit-exact reference model, the full RTL at
-LANES = 4, the seven-layer technology set-up, the floorplan with its macro
-placement, edge pins, M7 reservation and edge-fed grid, scan insertion, and
-placement at 1.0 GHz.
+LANES = 4, the top-level bench (all runs pass on the RTL), the seven-layer
+technology set-up, the floorplan with its macro placement, edge pins, M7
+reservation and edge-fed grid, scan insertion, and placement at 1.0 GHz.
 
-Open, listed in `signoff/pending`: the top-level bench on the RTL, coverage and
-mutants, clock tree, routing, GDS and the hand-off views, and every layout,
-timing and deck check of the full sign-off run.
+Open: the clock tree, routing, GDS and the hand-off views, coverage, and every
+layout, timing and deck check of the full sign-off run, which has not been
+run yet. The block is one flat level, so its sign-off timing is flat timing.
+Timing with wires on the reserved M7 tracks (the top's feedthroughs beside
+block signals) is not yet run. Items that fail in the checks that CI runs
+stand in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -68,7 +78,7 @@ registry except pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, then `signoff run signoff/paq.toml --only lock,design,bench` beside the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make test` | the test command: model tests, then `signoff run signoff/paq.toml --only lock,design,bench,goals,mutants` beside the flow through global placement, `signoff run --early` on that database and the floorplan check |
 | `make synth floorplan place` | the flow stage by stage, each from the saved database of the one before |
 | `make check-floorplan` | floorplan, pin, layer, keep-out and M7 reservation targets on the placed database |
 | `make timing-summary STAGE=3_place` | failing endpoints by unit at a stage |
