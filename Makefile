@@ -66,6 +66,11 @@ check-floorplan: flow-home
 	    --odb $(PLACED_ODB) --vars $(FLOW_OBJECTS)/vars.sh \
 	    --chains $(FLOW_REPORTS)/scan_chains.txt
 
+# Feed points of the drop analysis at the supply pins of the floorplan
+supply-sources: flow-home
+	SOURCES_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_TOML=signoff/paq_sources.toml \
+	    openroad -no_splash -exit flow/scripts/supply_sources.tcl
+
 timing-summary: flow-home
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_summary.tcl \
 	    SUMMARY_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_summary_$(STAGE) \

@@ -88,3 +88,32 @@ Writes to RO registers are ignored with an OKAY response.
 
 ``irq`` is ``IRQ[0] and CTRL[0]``. A frame-done event sets ``IRQ[0]`` and
 records the frame number.
+
+3 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one resource is listed below.
+
+=========================================  =================================================
+Case                                       Outcome
+=========================================  =================================================
+next frame's first record against the      the record waits: the join holds every ``tready``
+frame in its solve                         low at the line that completes the first block
+                                           row until the last offset beat of the frame
+                                           before is accepted
+accumulator entry read and written in      cannot happen: a column is revisited after at
+one cycle                                  least eight cycles and its update takes four
+summary entry read while it is rewritten   the capture and the write fall on one ``clk``
+                                           edge and the capture returns the old entry
+commit against a start of frame            a frame takes the settings committed before its
+                                           first beat is joined. A commit that completes
+                                           later applies from the next frame
+second commit while one is in flight       held and started when the first completes
+AHB access while the core is in reset      registers read and write normally. CORE_STATUS
+                                           and SUM_LO end with ERROR, and a commit waits
+AHB access while ``HRESETn`` is low        none is accepted. The first address phase after
+                                           its release is accepted
+framing error                              the broken frame is answered by an error frame,
+                                           and streams realign as the specification,
+                                           section 5.3, gives
+=========================================  =================================================

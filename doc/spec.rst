@@ -463,3 +463,67 @@ one clock domain. In ``test_mode`` the reset synchronizers are bypassed. Every
 clock gate is an ICGx1 cell behind ``paq_clock_gate``, with its test enable on
 ``scan_en``. Clock gates cover the moment pipeline, the similarity unit, the
 solver lanes, the summary ring and the register file.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle whose width is 1.25 times its height. The core is
+sized at the first placement to a utilization of 46%:
+
+.. code-block:: text
+
+   core area = (cell area + scan flip-flop growth + port buffers + taps
+                + macro area) / 0.46
+
+The flow computes it from the synthesized netlist, with the growth of every
+flip-flop into its scan twin, one buffer per port and the taps counted
+before placement. The core sits 1.08 um (four rows) inside the die on every
+side. At LANES = 4 the figures below came from run r02 of the run table.
+
+==========================  ===============
+Item                        Value
+==========================  ===============
+cell area                   11,611 um2
+scan flip-flop growth       993 um2
+port buffers and taps       149 um2
+macro area                  6,554 um2
+core                        229.284 x 183.060 um
+die                         231.525 x 185.220 um
+==========================  ===============
+
+The outline is fixed at RTL freeze.
+
+9.2 Placement of units
+----------------------
+
+The layout follows the data flow from west to east. The input streams enter
+on the west edge, where the ingest and the moment lanes are placed. The four
+accumulator macros stand in one column about a third of the way in, mirrored
+so that their pins face east toward the read-modify-write logic and the
+similarity unit. The eight map banks stand in two rows of four, flush with
+the north and south core edges and the east core edge. The banks of each pair
+face a 20 um channel that holds their solver lanes, and back-to-back banks
+abut. The solver's lane-sum tree, bisection and output packer sit between the
+bank rows, next to the offset stream on the east edge. AHB-Lite enters on the
+north edge and the test ports on the south edge.
+
+9.3 Power grid and the M7 reservation
+-------------------------------------
+
+M1 and M2 carry the followpins, M5 and M7 the vertical straps and M6 the
+horizontal straps. The top owns every M7 track at x = 0.016 + 0.064 i um with
+i divisible by 3, so every M7 strap is a single-track wire on a free track.
+The supply pins are the strap ends on the die edges: M7 on the north and
+south edges, M6 on the east and west edges. The sign-off drop analysis is fed
+at exactly those points.
+
+==========  ========  ==============================
+Layer       Width     Pitch of a VDD and VSS pair
+==========  ========  ==============================
+M5          0.216 um  2.160 um
+M6          0.288 um  2.304 um
+M7          0.032 um  0.576 um
+==========  ========  ==============================

@@ -2,7 +2,7 @@
 # paq.toml : sign-off configuration of level paq
 # ----------------------------------------------------------------------------
 
-include = "signoff/paq.limits.toml"
+include = ["signoff/paq.limits.toml", "signoff/paq_sources.toml"]
 design  = "design.json"
 patience = 4
 
