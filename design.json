@@ -72,7 +72,8 @@
       "+test=geometry",
       "+test=flow +seed=3",
       "+test=framing",
-      "+test=registers"
+      "+test=registers",
+      "+test=testmode"
     ],
     "defines": {
       "PAQ_LANES": "4"

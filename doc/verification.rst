@@ -107,8 +107,8 @@ block count and every other field zero.
 
 The runs are listed below with what each covers and the design-review
 finding that it answers. The numbers in the frame column are entries of the
-frame list. The reset run is made with seeds 1 and 2, so that ten runs are
-made in all.
+frame list. The reset run is made with seeds 1 and 2, so that eleven runs
+are made in all.
 
 ===========================  ==========  =================================================  =========
 Run (plusargs)               Frames      Covers                                             Finding
@@ -143,9 +143,12 @@ Run (plusargs)               Frames      Covers                                 
                                          columns), 2,048 blocks with a last row of one
                                          line, block counts not a multiple of eight,
                                          no-fit low and no-fit high
-``+test=flow +seed=3``       20 to 29    random gaps on each input stream, random           R1
-                                         ``m_ofs_tready``, a long output stall with frames
-                                         queued behind it
+``+test=flow +seed=3``       2, 20 to    random gaps on each input stream, random           R1
+                             29          ``m_ofs_tready``, a long output stall with frames
+                                         queued behind it, stalls of 40 and 25 cycles
+                                         inside frames of 16 beats that fill the output
+                                         buffer, then ``m_ofs_tready`` high every second
+                                         cycle
 ``+test=framing``            30 to 35    ``tlast`` inside a line, ``tlast`` missing at a    R2, R5
                                          line end and at the frame end, a start of frame
                                          before the line count, QP_b equal to and below
@@ -155,9 +158,15 @@ Run (plusargs)               Frames      Covers                                 
                                          unused bits, writes to read-only registers, ERROR
                                          for sizes other than word and for unmapped
                                          addresses, overlapped transfers, illegal and
-                                         limit settings, ``irq`` with and without enable,
-                                         IRQ write-one-to-clear, SUM_HI from the last
-                                         capture
+                                         limit settings, every ``cols`` value from 0 to
+                                         127, ``irq`` with and without enable, IRQ
+                                         write-one-to-clear, SUM_HI from the last
+                                         capture, summary reads back to back
+``+test=testmode``           13, 14, 15  ``test_mode`` = 1 and ``scan_en`` = 0 throughout,  none
+                                         core reset with the synchronizers bypassed,
+                                         commits, frames and summaries as in functional
+                                         mode, a second core reset that clears the
+                                         settings
 ===========================  ==========  =================================================  =========
 
 Findings R7 to R10 concern the floorplan, the power grid, the abstract and
@@ -236,23 +245,25 @@ specification defines.
 =========
 
 The runs below were made on the RTL with ``LANES`` = 4 (``PAQ_LANES`` = 4)
-under Verilator 5.046, each at ``+period_ns=1.0``. Times are wall-clock
-seconds of the simulation alone, with the C++ built at ``-Os``. Built at
-``-O0`` the same runs take 33 s to 39 s together, with the machine shared.
+under Verilator 5.046, each at ``+period_ns=1.0``, by the bench check of the
+sign-off. Times are the wall-clock seconds that Verilator reports for the
+simulation alone. The eleven runs take 7.0 s together, with the machine
+shared.
 
 =======================  ======  ============  ========
 Run                      Result  clk cycles    Time (s)
 =======================  ======  ============  ========
-test=workload            pass    263,301       1.54
-test=context             pass    15,941        0.15
-test=realign             pass    6,636         0.05
-test=resets,seed=1       pass    151,308       0.80
-test=resets,seed=2       pass    151,350       0.77
-test=sensitivity         pass    6,216         0.07
-test=geometry            pass    135,606       0.77
-test=flow,seed=3         pass    18,481        0.16
-test=framing             pass    8,286         0.09
-test=registers           pass    4,563         0.05
+test=workload            pass    263,301       2.27
+test=context             pass    15,941        0.12
+test=realign             pass    6,636         0.10
+test=resets,seed=1       pass    151,308       1.73
+test=resets,seed=2       pass    151,350       1.04
+test=sensitivity         pass    6,216         0.08
+test=geometry            pass    135,606       0.88
+test=flow,seed=3         pass    35,356        0.48
+test=framing             pass    8,286         0.10
+test=registers           pass    15,603        0.14
+test=testmode            pass    2,976         0.02
 =======================  ======  ============  ========
 
 The workload run printed the figures below.
@@ -284,4 +295,12 @@ unknown run name, and a stand-in design that changes ``m_ofs_tdata`` while
 stalled, raises ``tready`` without settings, gives a one-cycle ERROR response
 or holds ``HREADYOUT`` low outside a transfer. The watchdog itself has not
 fired, because every wait in the bench has its own, shorter limit.
-Simulation of the netlists, coverage and mutants are left to the sign-off.
+Simulation of the netlists and coverage are left to the sign-off.
+
+The mutant check of the sign-off caught 28 of 30 drawn mutants over all
+modules (26 are required) and 16 of 20 in the control set. Two mutants
+survived in the drawn set. A stuck bit 2 of the registered column count in
+the settings check survives the sweep of every ``cols`` value at 16 lines,
+so it is not seen through ``cols`` alone. A data bit of the luminance divider
+was not pursued. In the control set the summary read crossing survives with
+its idle term inverted, although the reads back to back are checked.
