@@ -38,7 +38,9 @@ on the placed database and are described in `runs/r02_placement.rst`.
 ## Status
 
 Closed: the specification, the bit-exact reference model, the full RTL at
-LANES = 4, the top-level bench (all runs pass on the RTL), the seven-layer
+LANES = 4, the top-level bench (all eleven runs pass on the RTL, and the
+mutant check catches 28 of 30 over all modules and 16 of 20 in control
+logic), the seven-layer
 technology set-up, the floorplan with its macro placement, edge pins, M7
 reservation and edge-fed grid, scan insertion, and placement at 1.0 GHz.
 
