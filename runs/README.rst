@@ -69,5 +69,7 @@ um2 without macros.
      - 12,838
      - r02_placement.rst
 
+The checks that CI runs are recorded in r03_ci_checks.rst.
+
 Hold figures before the clock tree are with ideal clocks and are not repaired
 at this stage. The placed design of round 3 is the picture in the README.
