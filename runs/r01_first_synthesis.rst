@@ -33,7 +33,7 @@ each run.
      - 17,978
      - 11,092
 
-Both counts are far above the plan's estimate of about 46,000 cells. The
+Both counts are far above the first estimate of about 46,000 cells. The
 difference lies mostly in the datapath widths that the bit-exact arithmetic
 needs: the eight 24 x 17 solver multipliers (about 25,000 cells), the three
 pipelined dividers of the similarity unit (about 25,000 cells, 6,200
