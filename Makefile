@@ -58,6 +58,33 @@ place-global: tech
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+.PHONY: cts route finish gds flow
+
+cts: tech
+	@test -f $(FLOW_RESULTS)/3_place.odb || { echo "cts: no 3_place.odb, run make place first"; exit 1; }
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+route: tech
+	@test -f $(FLOW_RESULTS)/4_cts.odb || { echo "route: no 4_cts.odb, run make cts first"; exit 1; }
+	$(ORFS) clean_route
+	$(ORFS) do-route
+
+finish: tech
+	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "finish: no 5_route.odb, run make route first"; exit 1; }
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Every stage from the RTL to the GDS, in order
+flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) finish
+
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 check-floorplan: flow-home

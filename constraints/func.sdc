@@ -29,8 +29,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 # Test pins
 # ============================================================================
 
-# Functional mode holds test_mode and scan_en low.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# The flow (PAQ_FLOW set) leaves the test pins free, so that their nets are
+# buffered and the shift paths get hold repair. Sign-off holds them.
+if { ![info exists ::env(PAQ_FLOW)] } {
+  # Functional mode holds test_mode and scan_en low.
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 
 # ============================================================================
 # Drivers and loads

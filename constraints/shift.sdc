@@ -29,8 +29,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 # Test pins
 # ============================================================================
 
-# Shift holds test_mode and scan_en high.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# The flow (PAQ_FLOW set) leaves the test pins free, so that their nets are
+# buffered. Sign-off holds them.
+if { ![info exists ::env(PAQ_FLOW)] } {
+  # Shift holds test_mode and scan_en high.
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
 
 # ============================================================================
 # Drivers and loads

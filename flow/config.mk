@@ -18,6 +18,9 @@ export VERILOG_FILES      ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
     "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
 export SDC_FILE           ?= $(PROJECT_DIR)/constraints/func.sdc
 
+# The constraints leave test_mode and scan_en free in the flow
+export PAQ_FLOW            = 1
+
 # ----------------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------------
@@ -78,3 +81,37 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# Repair margins in ps, for the difference between the flow's parasitics and
+# sign-off extraction. Most hold endpoints are scan shift paths between
+# neighbours, and each picosecond of hold margin there costs about a thousand
+# buffers, so hold keeps the same 10 ps as setup.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The clock plan is in the specification's floorplan section: one tree for
+# clk and one for hclk, built by the tree builder from LVT buffers, with the
+# macro clock pins taken off before the tree and hung on the register tree
+# after it (cts_pre.tcl, cts_post.tcl). The tree's root nets keep the tree
+# builder's default non-default rule (double spacing).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+
+# Timing repair waits for the constraints to be read again with the built
+# tree, in POST_CTS_TCL. SDC_FILE is unset by then, so the path is passed
+# under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PAQ_SDC                = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS    = 1

@@ -6,14 +6,20 @@ include = ["signoff/paq.limits.toml", "signoff/paq_sources.toml"]
 design  = "design.json"
 patience = 4
 
+# The flow's work folder and final stage; a trial is judged with -D work=FOLDER
+# or -D final=STAGE
+[vars]
+work = "build/flow"
+final = "6_final"
+
 # ============================================================================
 # Built files
 # ============================================================================
 
 [files]
-synth = "build/flow/results/asap7/paq/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/paq/base/6_final.odb"
-gds   = "build/flow/results/asap7/paq/base/6_final.gds"
+synth = "$work/results/asap7/paq/base/1_2_yosys.v"
+odb   = "$work/results/asap7/paq/base/$final.odb"
+gds   = "$work/results/asap7/paq/base/6_final.gds"
 
 # ============================================================================
 # Macros
