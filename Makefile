@@ -110,13 +110,17 @@ timing-summary: flow-home
 SIGNOFF_CONFIG := signoff/paq.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: test test-model test-bench test-flow early
+.PHONY: test test-model test-bench test-flow test-checks early
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
+# The project's physical checks against their clean and bad cases
+test-checks:
+	flow/checks/run_cases.sh build/checks
+
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,goals,mutants \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,goals,mutants,coverage \
 	    --out $(SIGNOFF_OUT)/paq-bench
 
 early:
@@ -135,4 +139,5 @@ test-flow:
 # Bench and flow run side by side; each half fails the target on its own.
 test:
 	$(MAKE) test-model
+	$(MAKE) test-checks
 	$(MAKE) -j2 test-bench test-flow
