@@ -85,6 +85,23 @@ flow:
 	$(MAKE) route
 	$(MAKE) finish
 
+.PHONY: views
+
+# Hand-off views, one OpenROAD session for each mode and corner
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_DIR ?= $(FLOW_RESULTS)/views
+
+views: flow-home
+	@test -f $(VIEWS_ODB) || { echo "views: no $(VIEWS_ODB)"; exit 1; }
+	for mode in func shift; do \
+	  for corner in slow fast typical; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+	      CORNERS=$$corner VIEWS_MODE=$$mode \
+	      VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 check-floorplan: flow-home

@@ -40,7 +40,11 @@ if { ![info exists ::env(PAQ_FLOW)] } {
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without the driving cell, because
+# write_timing_model would add it to every arc from a clock port.
+if { ![info exists ::paq_views] } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ============================================================================
