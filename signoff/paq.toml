@@ -97,3 +97,68 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are swapped in and stitched by the flow after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_commit_source.req_q", "u_host.u_done_sink.ack_q", "u_host.u_status_source.req_q", "u_host.u_summary_source.req_q", "u_host_core.u_commit_sink.ack_q", "u_host_core.u_done_source.req_q", "u_host_core.u_status_sink.ack_q", "u_host_core.u_summary_sink.ack_q"]
+reason = "four-phase handshake levels, each through a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_q"]
+reason = "asynchronous core reset into the two-stage reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_host.host_reset_state_q", "u_host_core.core_reset_state_q"]
+reason = "each domain's reset state, synchronized into the other domain so that a reset of either side returns the handshakes to idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.commit_data_q"]
+to = ["u_host_core.settings_q"]
+reason = "staged settings, held from the commit request until its acknowledge and taken on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_host.commit_data_q"]
+to = ["u_host_core.cols_check_q", "u_host_core.order_ok_q", "u_host_core.range_ok_q", "u_host_core.rows_q"]
+reason = "settings check registers sample the held settings every cycle, and their result is read only three cycles after the synchronized request, when the settings have been stable since the request rose"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.summary_index_q"]
+to = ["u_host_core.summary_data_q"]
+reason = "summary entry index, held from the read request until its acknowledge and used on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_core.summary_data_q"]
+to = ["u_host.summary_capture_q"]
+reason = "summary entry, held by the core until the request falls and captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_core.status_data_q"]
+to = ["u_host.status_capture_q"]
+reason = "core status, held by the core until the request falls and captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_core.done_number_q"]
+to = ["u_host.irq_number_q"]
+reason = "frame number, held from the done request until its acknowledge and captured on the synchronized request"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what = "unread_input"
+names = ["HTRANS[0]", "HWDATA[31]"]
+reason = "AHB-Lite: a slave tells transfers apart by HTRANS[1] alone, and no register field uses bit 31 of a write"
