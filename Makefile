@@ -153,6 +153,52 @@ test-flow:
 	$(MAKE) early PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
+# ----------------------------------------------------------------------------
+# Project checks on the final layout, and the full sign-off
+# ----------------------------------------------------------------------------
+
+FINAL_ODB   := $(FLOW_RESULTS)/6_final.odb
+ODB_PYTHON  := openroad -python -no_init -no_splash -exit
+PYTHON_EXE  ?= python3
+
+# The outline is frozen (see the README). The final utilization bound leaves
+# the tree, hold buffers and repair about 12 points above the 46% start.
+DIE_WIDTH   := 231.525
+DIE_HEIGHT  := 185.220
+MAX_UTIL    := 58
+
+.PHONY: checks check-layers check-vt check-outline check-scan check-reset signoff
+
+checks:
+	$(MAKE) -k check-layers check-vt check-outline check-scan check-reset
+
+check-layers:
+	$(PYTHON_EXE) flow/checks/layer_check.py --def $(FLOW_RESULTS)/6_final.def \
+	    --gds $(FLOW_RESULTS)/6_final.gds --lef $(VIEWS_DIR)/paq.lef
+
+check-vt:
+	$(ODB_PYTHON) flow/checks/vt_share.py $(FINAL_ODB)
+
+check-outline:
+	$(ODB_PYTHON) flow/checks/outline.py $(FINAL_ODB) \
+	    --die-width $(DIE_WIDTH) --die-height $(DIE_HEIGHT) --max-util $(MAX_UTIL)
+
+check-scan:
+	tests/scan/run_flush.sh $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan/flush
+
+check-reset:
+	tests/reset/run_reset.sh
+
+# Every result from the committed files, then the project's checks and the
+# whole sign-off run. Both run whatever the other gives.
+signoff:
+	$(MAKE) flow
+	$(MAKE) views
+	status=0; \
+	$(MAKE) checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/paq || status=1; \
+	exit $$status
+
 # Bench and flow run side by side; each half fails the target on its own.
 test:
 	$(MAKE) test-model
