@@ -49,7 +49,8 @@ Verilator runs a nonblocking assignment in an initial block as a blocking
 one, so driving right after the rising edge would not be safe. The ``clk``
 period comes from ``+period_ns``, and the ``HCLK`` period is 2.5 ns unless
 ``+hclk_ns`` is given. The phase of ``HCLK`` against ``clk`` is drawn from
-``+seed``.
+``+seed``. The testmode run sets both periods to 10 ns while it is in shift
+mode, as the specification's table of modes gives, and restores them after.
 
 1.2 Pixel pattern
 -----------------
@@ -102,6 +103,13 @@ An error frame is expected as ``ceil(blocks / 8)`` all-zero beats with
 ``tuser[1]`` set and a summary with the error bit, its frame number, its
 block count and every other field zero.
 
+Entries 36 and 37 (seeds 1098 and 109) were picked with the model from the
+4x32 frames of seeds 100 to 1099. Each has a dark block (mean level 16 and
+23) whose luminance ``l_b`` is 32,766. A value one higher changes the
+offsets of seed 1098 and the final target of seed 109. In most other seeds a
+luminance off by one in its last bit is lost in the rounding of ``q_t`` or
+of the offset.
+
 2 Runs
 ======
 
@@ -121,11 +129,14 @@ Run (plusargs)               Frames      Covers                                 
                                          commit during each solve, a second commit held
                                          behind the first, a stalled output holding the
                                          next frame at its first block row
-``+test=realign``            6 to 12     core reset with the source at beat 1 of frame 3,   R2
+``+test=realign``            6 to 14     core reset with the source at beat 1 of frame 3,   R2
                                          rec0 at its first beat and rec1 at the last beat
                                          of frame 2; a start of frame lost on rec1; frame
                                          numbers skipped, also across the wrap (11 to 0);
-                                         the error frames and the sticky bit
+                                         the error frames and the sticky bit; 16 short
+                                         frames back to back, each followed at once by two
+                                         skipped numbers, so that every frame number is
+                                         once an intact frame queued next to error frames
 ``+test=resets +seed=N``     13, 14, 15  each reset alone and both together at the minimum  R3, R4
                                          length, at 16 delays of one ``clk`` cycle into
                                          each of the commit, status read, summary read and
@@ -137,8 +148,10 @@ Run (plusargs)               Frames      Covers                                 
                                          SUM_LO in reset; a commit held over a core reset;
                                          settings cleared by a cor reset and kept over a
                                          host reset
-``+test=sensitivity``        16 to 19    flat frames, identical trials, coarser trial       R5
-                                         scoring better, threshold 0, masking bias
+``+test=sensitivity``        16 to 19,   flat frames, identical trials, coarser trial       R5
+                             36, 37      scoring better, threshold 0, masking bias; dark
+                                         blocks whose offsets and final target change with
+                                         the last bit of the luminance
 ``+test=geometry``           20 to 25    partial last block row, narrowest frame (4         none
                                          columns), 2,048 blocks with a last row of one
                                          line, block counts not a multiple of eight,
@@ -153,20 +166,29 @@ Run (plusargs)               Frames      Covers                                 
                                          line end and at the frame end, a start of frame
                                          before the line count, QP_b equal to and below
                                          QP_a, stray beats between frames; error frames,
-                                         sticky bit cleared by its read, realignment
+                                         sticky bit cleared by its read, realignment; a
+                                         start of frame on every beat for 80 frames, whose
+                                         error frames finish faster than their frame-done
+                                         events cross to the host, then IRQ with the last
+                                         frame's number and no event after its clear
 ``+test=registers``          13, 14      reset values, read and write of every register,    R4
                                          unused bits, writes to read-only registers, ERROR
                                          for sizes other than word and for unmapped
                                          addresses, overlapped transfers, illegal and
                                          limit settings, every ``cols`` value from 0 to
-                                         127, ``irq`` with and without enable, IRQ
+                                         127, each ``cols`` value from 17 to 64 at the
+                                         last legal line count and one line more,
+                                         ``irq`` with and without enable, IRQ
                                          write-one-to-clear, SUM_HI from the last
                                          capture, summary reads back to back
 ``+test=testmode``           13, 14, 15  ``test_mode`` = 1 and ``scan_en`` = 0 throughout,  none
                                          core reset with the synchronizers bypassed,
                                          commits, frames and summaries as in functional
                                          mode, a second core reset that clears the
-                                         settings
+                                         settings; shift mode (``scan_en`` = 1, both
+                                         clocks at 10 ns) for 40 cycles with both resets
+                                         released, then functional mode through both
+                                         resets and two more frames
 ===========================  ==========  =================================================  =========
 
 Findings R7 to R10 concern the floorplan, the power grid, the abstract and
@@ -247,23 +269,23 @@ specification defines.
 The runs below were made on the RTL with ``LANES`` = 4 (``PAQ_LANES`` = 4)
 under Verilator 5.046, each at ``+period_ns=1.0``, by the bench check of the
 sign-off. Times are the wall-clock seconds that Verilator reports for the
-simulation alone. The eleven runs take 7.0 s together, with the machine
+simulation alone. The eleven runs take 7.9 s together, with the machine
 shared.
 
 =======================  ======  ============  ========
 Run                      Result  clk cycles    Time (s)
 =======================  ======  ============  ========
-test=workload            pass    263,301       2.27
-test=context             pass    15,941        0.12
-test=realign             pass    6,636         0.10
-test=resets,seed=1       pass    151,308       1.73
-test=resets,seed=2       pass    151,350       1.04
-test=sensitivity         pass    6,216         0.08
-test=geometry            pass    135,606       0.88
-test=flow,seed=3         pass    35,356        0.48
-test=framing             pass    8,286         0.10
-test=registers           pass    15,603        0.14
-test=testmode            pass    2,976         0.02
+test=workload            pass    263,301       3.10
+test=context             pass    15,941        0.15
+test=realign             pass    10,356        0.11
+test=resets,seed=1       pass    151,308       1.34
+test=resets,seed=2       pass    151,350       1.34
+test=sensitivity         pass    7,291         0.09
+test=geometry            pass    135,606       1.23
+test=flow,seed=3         pass    35,356        0.39
+test=framing             pass    14,266        0.11
+test=registers           pass    23,763        0.22
+test=testmode            pass    4,033         0.06
 =======================  ======  ============  ========
 
 The workload run printed the figures below.
@@ -284,10 +306,12 @@ ingest time by one cycle.
 
 Every run also passed from a random start state and from all ones
 (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``), and the reset
-run passed with seeds 3 to 10 and the flow run with seeds 1 to 8. In the
-reset run with seed 1, 4 of the reads ended with ERROR, 63 transfers were cut
-by ``HRESETn``, the frame-done event was kept in 16 steps and lost in 32, and
-a commit in flight was taken after a core reset in 11 of 24 steps.
+run passed with seeds 3 to 10 and the flow run with seeds 1 to 8. The
+realign, framing and testmode runs also passed with seeds 2 to 9, which move
+the phase of ``HCLK``. In the reset run with seed 1, 4 of the reads ended
+with ERROR, 63 transfers were cut by ``HRESETn``, the frame-done event was
+kept in 16 steps and lost in 32, and a commit in flight was taken after a
+core reset in 11 of 24 steps.
 
 Each check was seen to fail on a bad input: an altered offset and an altered
 summary in the expected results, a short and a missing results file, an
@@ -297,10 +321,127 @@ or holds ``HREADYOUT`` low outside a transfer. The watchdog itself has not
 fired, because every wait in the bench has its own, shorter limit.
 Simulation of the netlists and coverage are left to the sign-off.
 
-The mutant check of the sign-off caught 28 of 30 drawn mutants over all
-modules (26 are required) and 16 of 20 in the control set. Two mutants
-survived in the drawn set. A stuck bit 2 of the registered column count in
-the settings check survives the sweep of every ``cols`` value at 16 lines,
-so it is not seen through ``cols`` alone. A data bit of the luminance divider
-was not pursued. In the control set the summary read crossing survives with
-its idle term inverted, although the reads back to back are checked.
+6.1 Mutants
+-----------
+
+The mutant check of the sign-off caught 30 of 30 drawn mutants over all
+modules (26 are required) and 17 of 20 in the control set (14 are
+required), against 28 and 16 before the checks for the mutants below were
+added. The earlier survivors are listed below with the behaviour at the
+ports that each one breaks and the run that now shows it. Mutant numbers
+are those of the sign-off's draw.
+
+======  ====================================================  ===================================================
+Mutant  Change                                                Answer
+======  ====================================================  ===================================================
+9       bit 2 of the registered ``cols`` of the settings      ``+test=registers``: 60 columns at 545 lines
+        check stuck at 0                                      (2,100 blocks) must leave the settings invalid,
+                                                              and the mutant counts 1,960 blocks
+12      one difference bit of the second to last stage of     ``+test=sensitivity``: entry 36 gets offsets
+        the luminance divider stuck at 1                      and entry 37 a final target of a luminance one
+                                                              too high
+93      bit 6 of the error flags of the frame queue written   ``+test=realign``: an intact frame answered
+        with every token                                      as an error frame, or the reverse, once error
+                                                              frames are queued right behind it
+95      bit 2 of the similarity unit's count of blocks in     none, see below
+        flight stuck at 1
+99      ``busy`` stuck at 1 in the solver's pass restart      none, see below
+105     ``!req_q`` inverted in the idle term of the summary   none, see below
+        read request
+======  ====================================================  ===================================================
+
+Three mutants cannot be seen at the ports by any legal input sequence, so
+they stay survivors.
+
+* Mutant 95 only holds the similarity clock gate open. With no block in
+  flight every valid flag of the unit is low and shifts zeros, and the data
+  registers that the extra edges load are not read before the next block
+  loads them again.
+* Mutant 99 changes the restart only while the solver is idle and the output
+  pass flag is low. That state exists only between a core reset and the
+  first frame, when no read has been issued, so the last-read marker that
+  the restart needs is low.
+* Mutant 105 clears the start of a summary read in the cycle after the
+  request is raised, and not in the cycle that raises it. The source
+  ignores its start while its request is high, and the acknowledge cannot
+  return within one ``HCLK`` cycle of the request, so the handshake is the
+  same. The other state that the inversion changes (request high,
+  acknowledge low) never meets a pending start, because a read is accepted
+  only after the handshake of the one before has ended or been aborted.
+
+6.2 Unreached branches
+----------------------
+
+Coverage had three branches that no run reached. Two are now reached and one
+cannot be, so the coverage check of the sign-off counts 326 of 327 branches
+(99.7%) and 860 of 863 lines, against 324 branches before. The three lines
+left are the body of the unreachable branch.
+
+===========================  ==============================================  ================================
+Branch                       Condition                                       Reached by
+===========================  ==============================================  ================================
+``paq_host.v:187`` else      settings clock edge with ``HRESETn`` high and   ``+test=testmode``, shift mode
+                             no settings write, which only ``scan_en``
+                             gives
+``paq_host_core.v:187``      a frame done with 31 events already waiting     ``+test=framing``, the start of
+else                         for the host                                    frame on every beat (31 are
+                                                                             waiting about 550 cycles into
+                                                                             the 80 frames)
+``paq_skid.v:54`` else       a beat taken and a beat pushed while the skid   unreachable: with two entries
+                             buffer holds two                                held ``s_*_tready`` is low
+===========================  ==============================================  ================================
+
+7 Reset simulation
+==================
+
+The reset simulation ``tests/reset/run_reset.sh`` checks with four-state
+values in Icarus Verilog that reset alone brings every control output of
+``paq`` to a known level. It compiles the files of ``design.json`` with the
+macro models of ``rtl/macros`` and ``PAQ_LANES`` = 4, and every register
+starts at X. The bench ``tests/reset/paq_reset_tb.sv`` runs both clocks at
+their functional periods, holds the inputs at the levels below, holds
+``rst_n`` low for 64 ``clk`` cycles and ``HRESETn`` low for 32 ``HCLK``
+cycles, and releases them.
+
+============================================  =========
+Inputs                                        Level
+============================================  =========
+``s_*_tvalid``, ``s_*_tlast``,                0
+``s_*_tdata``, ``s_*_tuser``
+``m_ofs_tready``, ``HREADY``                  1
+``HSEL``, ``HTRANS`` (IDLE), ``HWRITE``,      0
+``HADDR``, ``HWDATA``
+``HSIZE``                                     2 (word)
+``test_mode``, ``scan_en``, ``scan_in``       0
+============================================  =========
+
+The outputs are sampled at every falling edge of their clock from the
+release of their reset until 400 ``clk`` cycles after both are released.
+
+===========================================  ==================================================
+Outputs                                      Rule
+===========================================  ==================================================
+``s_src_tready``, ``s_rec0_tready``,         never X or Z from the release of ``rst_n``
+``s_rec1_tready``, ``m_ofs_tvalid``,
+``m_ofs_tlast``, ``scan_out``
+``HREADYOUT``, ``HRESP``, ``irq``            never X or Z from the release of ``HRESETn``
+``m_ofs_tdata``, ``m_ofs_tuser``             not checked, because a beat is defined only while
+                                             ``m_ofs_tvalid`` is high
+``HRDATA``                                   not checked, because it is read only in the data
+                                             phase of a read
+===========================================  ==================================================
+
+The script exits with 0 on a pass and 1 when an output is unknown. It exits
+with 2 when a tool or file is missing, the compile fails, the simulation
+stops on an error or a time-out of 600 s, or no verdict is printed. An
+optional first argument names another RTL folder with the same file names
+and a ``macros`` folder, and a second one the work folder (default
+``build/reset``).
+
+The check passed on the RTL, with every checked output known and at its idle
+level (every ``tready`` low, ``HREADYOUT`` high, ``HRESP`` and ``irq`` low).
+``m_ofs_tdata`` stayed X, while ``m_ofs_tuser`` and ``HRDATA`` were 0. It
+failed as it must on a copy of the RTL whose offset packer had the reset of
+its valid flags removed: ``m_ofs_tvalid`` and ``m_ofs_tlast`` were X from the
+release of ``rst_n`` on, 417 samples were unknown and the script exited
+with 1.

@@ -40,6 +40,9 @@ module paq_tb;
   localparam int    MAX_FRAMES     = 64;
   localparam int    MAX_TAGS       = 4096;
 
+  localparam int    BURST_FRAMES      = 80;
+  localparam real   SHIFT_PERIOD      = 10.0;
+  localparam int    SHIFT_CYCLES      = 40;
   localparam int    CORE_RESET_CYCLES = 32;
   localparam int    HOST_RESET_CYCLES = 16;
 
@@ -141,6 +144,8 @@ module paq_tb;
   logic HRESETn = 1'b0;
   real  clk_period  = 1.0;
   real  hclk_period = 2.5;
+  real  functional_clk_period;
+  real  functional_hclk_period;
 
   initial begin
     string text;
@@ -149,6 +154,7 @@ module paq_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0) random_state = 1;
     if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
+    functional_clk_period = clk_period;
     forever begin
       #(clk_period / 2.0);
       clk = ~clk;
@@ -160,6 +166,7 @@ module paq_tb;
     int    phase;
 
     if ($value$plusargs("hclk_ns=%s", text)) hclk_period = text.atoreal();
+    functional_hclk_period = hclk_period;
     if (!$value$plusargs("seed=%d", phase)) phase = 1;
     #(real'(hash32(phase) % 1000) * hclk_period / 2000.0);
     forever begin
@@ -1263,6 +1270,22 @@ module paq_tb;
     wait_answered(20000);
     check_ring();
     expect_idle_status();
+
+    // Short frames back to back, each followed at once by two skipped
+    // numbers. The error frames are then queued while the intact frame ahead
+    // of them still waits for the solver, and the reverse. Three frames a
+    // step keep the pattern from repeating over 16 frame numbers.
+    for (int step = 0; step < 16; step++) begin
+      run_frame(13 + step % 2, tag);
+      expect_error(next_number);
+      expect_error(next_number + 1);
+      next_number = (next_number + 2) & 15;
+    end
+    run_frame(13, tag);
+    wait_answered(20000);
+    expect_sticky(1'b0, "after intact frames with skipped numbers between them");
+    check_ring();
+    expect_idle_status();
   endtask
 
   string reset_names [3]    = '{"core", "host", "core and host"};
@@ -1540,11 +1563,12 @@ module paq_tb;
              order.size(), sweep_errors, sweep_cut, sweep_kept, sweep_lost, sweep_commits);
   endtask
 
-  // insensitive blocks: flat, identical trials, coarser trial better, threshold 0
+  // insensitive blocks: flat, identical trials, coarser trial better, threshold 0,
+  // then dark blocks whose results change with the last bit of the luminance
   task automatic test_sensitivity();
     watchdog = 60000;
     power_on();
-    run_frames({16, 17, 18, 19});
+    run_frames({16, 17, 18, 19, 36, 37});
     wait_answered(20000);
     check_ring();
     expect_idle_status();
@@ -1612,6 +1636,28 @@ module paq_tb;
     reg_expect(ADDR_CORE_STATUS, 32'h0, 32'h1);
     settings_known = 1'b0;
     run_frames({15, 13});
+    wait_answered(5000);
+    check_ring();
+    expect_idle_status();
+
+    // Shift mode with both resets released, then back to functional mode.
+    // Nothing is checked while the chains shift, because a netlist shifts
+    // its flip-flops and its outputs are then meaningless.
+    checking    = 1'b0;
+    ready_mode  = 2;
+    clk_period  = SHIFT_PERIOD;
+    hclk_period = SHIFT_PERIOD;
+    scan_en     = 1'b1;
+    repeat (SHIFT_CYCLES) @(negedge clk);
+
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    clk_period  = functional_clk_period;
+    hclk_period = functional_hclk_period;
+    ready_mode  = 0;
+    power_on();
+    settings_known = 1'b0;
+    run_frames({14, 13});
     wait_answered(5000);
     check_ring();
     expect_idle_status();
@@ -1709,6 +1755,27 @@ module paq_tb;
     run_frame(30, tag);
     wait_answered(20000);
     expect_sticky(1'b1, "after a missing tlast on the last beat");
+
+    // A start of frame on every beat ends each frame at its second beat.
+    // These error frames finish faster than their frame-done events cross to
+    // the host, so the events back up in the core. The run then waits long
+    // enough for every event to be delivered before it checks IRQ.
+    for (int k = 0; k < BURST_FRAMES; k++) begin
+      for (int s = 0; s < 3; s++) begin
+        item = make_item(frames[30], next_number, s, -1);
+        item.beats = 1;
+        push_item(s, item);
+      end
+      expect_error(next_number);
+      next_number++;
+    end
+    run_frame(31, tag);
+    wait_answered(40000);
+    expect_sticky(1'b1, "after a start of frame on every beat");
+    repeat (4000) @(negedge clk);
+    clear_frame_done();
+    repeat (200) @(negedge HCLK);
+    reg_expect(ADDR_IRQ, 32'h0, 32'h1);
     check_ring();
     expect_idle_status();
   endtask
@@ -1837,6 +1904,16 @@ module paq_tb;
     edge_case.lines = 16;
     for (int c = 0; c < 128; c++) begin
       edge_case.cols = c;
+      apply_settings(edge_case);
+    end
+
+    // Every column count that can pass 2,048 blocks, at the last legal
+    // line count and one line more. The extra line adds a block row.
+    for (int c = 17; c <= 64; c++) begin
+      edge_case.cols = c;
+      edge_case.lines = 16 * (2048 / c);
+      apply_settings(edge_case);
+      edge_case.lines++;
       apply_settings(edge_case);
     end
 

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_reset.sh : four-state reset simulation of paq in Icarus
+# ----------------------------------------------------------------------------
+
+set -uo pipefail
+
+if [ $# -gt 2 ]; then
+    echo "usage: $0 [RTL_FOLDER] [WORK]" >&2
+    exit 2
+fi
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+rtl=$(realpath -e "${1:-$root/rtl}") || { echo "reset: no RTL folder ${1:-}" >&2; exit 2; }
+work=$(realpath -m "${2:-$root/build/reset}")
+
+for tool in python3 iverilog vvp timeout; do
+    command -v "$tool" >/dev/null || { echo "reset: $tool is not installed" >&2; exit 2; }
+done
+
+# Sources
+# The file list of design.json names rtl/NAME, which is taken from the
+# RTL folder, so that a changed copy of the RTL can be checked.
+sources=$(python3 - "$root/design.json" "$rtl" <<'EOF'
+import json, os, sys
+design, rtl = sys.argv[1], sys.argv[2]
+with open(design) as handle:
+    files = json.load(handle)["files"]
+for name in files:
+    path = os.path.join(rtl, name[len("rtl/"):]) if name.startswith("rtl/") else name
+    if not os.path.isfile(path):
+        sys.exit(f"reset: missing source {path}")
+    print(path)
+EOF
+) || exit 2
+models=("$rtl"/macros/*.v)
+if [ ! -f "${models[0]}" ]; then
+    echo "reset: no macro models in $rtl/macros" >&2
+    exit 2
+fi
+bench="$here/paq_reset_tb.sv"
+[ -f "$bench" ] || { echo "reset: no bench $bench" >&2; exit 2; }
+
+rm -rf "$work"
+mkdir -p "$work"
+cd "$work" || exit 2
+
+# Compile and run
+# shellcheck disable=SC2086
+iverilog -g2012 -DPAQ_LANES=4 -o reset.vvp -s paq_reset_tb "${models[@]}" $sources "$bench" \
+    >compile.log 2>&1
+if [ $? -ne 0 ]; then
+    grep -iE 'error|sorry' compile.log | head -20 >&2
+    echo "reset: compile failed, see $work/compile.log" >&2
+    exit 2
+fi
+timeout 600 vvp -n reset.vvp >reset.log 2>&1
+status=$?
+cat reset.log
+if [ $status -ne 0 ]; then
+    echo "reset: simulation stopped with status $status" >&2
+    exit 2
+fi
+
+# Verdict
+verdict=$(grep -E '^RESET (PASS|FAIL)$' reset.log | tail -1)
+case "$verdict" in
+    "RESET PASS") exit 0 ;;
+    "RESET FAIL") exit 1 ;;
+    *)
+        echo "reset: no verdict in $work/reset.log" >&2
+        exit 2
+        ;;
+esac
