@@ -48,3 +48,32 @@ edge, the offset stream leaves on the east edge, AHB-Lite is on the north edge
 and the test ports are on the south edge. ``clk`` and ``hclk`` are
 asynchronous to each other. ``rst_n`` is asynchronous and is synchronized
 inside the block. ``HRESETn`` must be released synchronously to ``HCLK``.
+
+5 Hand-off views
+================
+
+``make views`` writes the views below from the final database into
+``build/flow/results/asap7/paq/base/views``. Each Liberty model is written in
+an OpenROAD session with only its own corner loaded, so that the fast model
+carries fast clock-to-output delays. The models and the SDCs carry no driving
+cell on the inputs, because the model would otherwise count the driver's delay
+into every arc from a clock port. The top supplies its own drivers.
+
+=========================  ====================================================
+File                       Contents
+=========================  ====================================================
+paq.lef                    abstract with the supply pins and the reserved M7
+                           tracks free
+paq_func_slow.lib          timing model of mode func at SS
+paq_func_fast.lib          timing model of mode func at FF
+paq_func_typical.lib       timing model of mode func at TT
+paq_shift_*.lib            the same three corners for mode shift
+paq.v                      netlist without physical-only cells
+paq.spef                   parasitics of the final layout
+paq_func.sdc               constraints of mode func, as timed in the models
+paq_shift.sdc              constraints of mode shift, as timed in the models
+=========================  ====================================================
+
+The block is one flat level, so its own sign-off timing is flat timing. The
+top times it through these models, and the hold inside the block can read a
+few picoseconds worse in flat timing at the top than in the block alone.

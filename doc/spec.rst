@@ -527,3 +527,44 @@ M5          0.216 um  2.160 um
 M6          0.288 um  2.304 um
 M7          0.032 um  0.576 um
 ==========  ========  ==============================
+
+9.4 Clock trees
+---------------
+
+Each clock gets one tree, built by the tree builder from LVT buffers
+(BUFx12, BUFx8 and BUFx4). Clock nets route on M4 to M7, and the root nets
+keep the tree builder's default non-default rule of double spacing. The tree
+is sized with the resistance and capacitance of M5, on which most of it runs,
+in place of the platform's default clock wire estimate, which is that of the
+thin lower layers. Clock gates sit at the head of their branches, and the
+tree builder balances gated and free branches together.
+
+The twelve macros are not sinks of the tree builder, because it would put
+them on a tree of their own, clocked well ahead of the registers that they
+exchange data with. Their clock pins are taken off before the tree. After
+it, each pin gets a BUFx12 of its own, fed from the net that feeds the leaf
+buffer of the nearest register that shared its clock. A macro clock pin
+(25 fF) loads as much as fifty register clock pins, so it is kept off the
+leaf nets.
+
+The constraints are read again once the tree is built, so that the port
+budgets count from the registers' mean clock arrival. The registers on port
+paths must lie within 30 ps of that mean at every corner, and the clock-pin
+slew must be at most 60 ps at the typical corner.
+
+The table below gives the clock arrival at the register and macro clock pins
+in the trial run r04 after the tree, with placement parasitics.
+
+==========  ======  =========  =========  =========
+Clock       Corner  Minimum    Mean       Maximum
+==========  ======  =========  =========  =========
+clk         slow    406.9 ps   440.1 ps   620.6 ps
+clk         fast    251.0 ps   284.5 ps   435.6 ps
+hclk        slow    131.7 ps   139.0 ps   147.8 ps
+hclk        fast    78.9 ps    83.4 ps    87.3 ps
+==========  ======  =========  =========  =========
+
+The late end of clk is a branch of the free registers between the map bank
+rows (up to 572.8 ps at the slow corner), and six of the eight map banks are
+clocked from it (up to 620.6 ps). Timing repair covers the skew with hold buffers on the bank
+inputs, and the branch is to be rebalanced in closure.
