@@ -190,13 +190,15 @@ check-reset:
 	tests/reset/run_reset.sh
 
 # Every result from the committed files, then the project's checks and the
-# whole sign-off run. Both run whatever the other gives.
+# whole sign-off run. Both run whatever the other gives. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) flow
 	$(MAKE) views
 	status=0; \
 	$(MAKE) checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/paq || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/paq || status=1; \
 	exit $$status
 
 # Bench and flow run side by side; each half fails the target on its own.
