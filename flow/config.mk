@@ -112,6 +112,12 @@ export PAQ_SDC                = $(SDC_FILE)
 # Routing
 # ----------------------------------------------------------------------------
 
+# The router's violations level off after the sixth pass at about 3,650, all
+# at the pins of the accumulator column, and later passes take them down by a
+# few dozen each. Ten passes bound the run, and the rest stand in the
+# sign-off's pending list.
+export DETAILED_ROUTE_END_ITERATION = 10
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS    = 1
