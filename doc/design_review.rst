@@ -9,9 +9,8 @@ Hasselt-PAQ Design Review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below was shown
-with a failing case. The table gives the case, its severity, the fix that is
+The plan was reviewed before design work against the requirements. Each
+finding below was shown with a failing case. The table gives the case, its severity, the fix that is
 now in the specification, and the bench run or flow run that covers it. Bench
 runs are named by their plusargs (see the verification plan).
 
@@ -45,7 +44,8 @@ runs are named by their plusargs (see the verification plan).
      - high
      - Four-phase request and acknowledge on levels. A domain in reset holds
        both low, and crossing data is held without reset (specification 7.3).
-     - bench ``test=resets`` (two seeds)
+     - bench ``test=resets`` (two seeds), sign-off ``crossings`` (eleven
+       entries, run r05)
    * - R4
      - A two-stage synchronizer on ``HRESETn`` drops the first AHB transfer
        after the reset is released.
@@ -73,22 +73,23 @@ runs are named by their plusargs (see the verification plan).
        buffers.
      - medium
      - Channels of 20 um. A row of four banks is about 107 um wide.
-     - placement run r02 (placed picture) and ``signoff run --early`` in CI
-       (taps)
+     - placement run r02 (placed picture), ``signoff run --early`` in CI
+       (taps), hold repair and routing of the channels in run r05
    * - R8
      - The grid is fed only at the die edges, and a drop check fed along every
        M7 strap would read almost nothing.
      - high
      - Supply pins at the strap ends on all four edges, ``power.sources`` at
        those points, bank rows flush with the north and south edges.
-     - ``signoff run --only power,ir`` on the routed block
+     - sign-off ``ir`` in run r05, fed at the strap ends
    * - R9
      - A mirrored copy cannot keep both the M5 pins and the reserved M7 tracks
        on the chip's grids.
      - medium
      - Both engines are placed unmirrored (R0). The integration notes give the
        origin grid.
-     - integration notes, reservation check on the LEF abstract
+     - integration notes, ``make check-layers`` on the routed DEF, the GDS
+       and the LEF abstract (run r05)
    * - R10
      - The locked cell count was read as a ceiling of 75,000.
      - none
@@ -124,8 +125,9 @@ settled in the specification and the reference model.
      - Signals on M7 run beside reserved tracks that the top fills with
        feedthroughs, and the block's extraction does not see them.
      - medium
-     - Open. Timing with wires on every reserved track is not yet run.
-     - not yet covered
+     - Open. Timing with wires on every reserved track is not yet part of a
+       full run.
+     - not yet covered (listed in the pending list)
    * - S3
      - No tested target may give a non-negative sum, or every sum may be
        positive, so the final target is undefined or not rate neutral.
