@@ -102,6 +102,20 @@ views: flow-home
 	  done; \
 	done
 
+.PHONY: feedthrough-timing
+
+# Timing with the top's wires on the reserved M7 tracks, one session a corner
+FEED_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+feedthrough-timing: flow-home
+	@test -f $(FEED_ODB) || { echo "feedthrough-timing: no $(FEED_ODB)"; exit 1; }
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/feedthrough_timing.tcl \
+	    CORNERS=$$corner FEED_ODB=$(abspath $(FEED_ODB)) \
+	    RUN_LOG_NAME_STEM=feedthrough_timing_$$corner || exit 1; \
+	done
+	cat $(FLOW_REPORTS)/feedthrough_timing_slow.rpt $(FLOW_REPORTS)/feedthrough_timing_fast.rpt
+
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 check-floorplan: flow-home
