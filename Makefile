@@ -102,6 +102,15 @@ views: flow-home
 	  done; \
 	done
 
+.PHONY: image
+
+# Layout picture of the final database for the run records
+IMAGE_PNG ?= runs/paq_routed.png
+
+image: flow-home
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(IMAGE_PNG) IMAGE_WIDTH=900 \
+	    openroad -gui -no_splash flow/scripts/layout_image.tcl
+
 .PHONY: feedthrough-timing
 
 # Timing with the top's wires on the reserved M7 tracks, one session a corner
