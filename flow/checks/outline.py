@@ -6,27 +6,13 @@ import argparse
 import sys
 from pathlib import Path
 
-try:
-    import odb
-except ImportError:
-    print("outline: ERROR: no odb module, run under 'openroad -python'")
-    sys.exit(2)
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from odb_file import read_database  # noqa: E402
 
 
 def read_block(path):
-    if not Path(path).is_file():
-        raise ValueError(f"cannot read {path}")
-    # A damaged database aborts openroad itself, so the header is read first.
-    with open(path, "rb") as handle:
-        if handle.read(8) != b"EHTABDAN":
-            raise ValueError(f"{path} is not an OpenDB database")
-
-    database = odb.dbDatabase.create()
-    odb.read_db(database, str(path))
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise ValueError(f"{path} holds no block")
-    block = chip.getBlock()
+    database = read_database(path)
+    block = database.getChip().getBlock()
     if not block.getInsts() or block.getDieArea().area() == 0:
         raise ValueError(f"{path} holds no placed design")
     # The database owns the block, so it is kept with it.

@@ -10,6 +10,9 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from odb_file import read_database  # noqa: E402
+
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
@@ -32,22 +35,10 @@ class CheckError(Exception):
 
 def masters_from_odb(path):
     try:
-        import odb
-    except ImportError:
-        raise CheckError("no odb module, run under 'openroad -python'")
-    if not Path(path).is_file():
-        raise CheckError(f"cannot read {path}")
-    # A damaged database aborts openroad itself, so the header is read first.
-    with open(path, "rb") as handle:
-        if handle.read(8) != b"EHTABDAN":
-            raise CheckError(f"{path} is not an OpenDB database")
-
-    database = odb.dbDatabase.create()
-    odb.read_db(database, str(path))
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise CheckError(f"{path} holds no block")
-    return Counter(inst.getMaster().getName() for inst in chip.getBlock().getInsts())
+        database = read_database(path)
+    except ValueError as error:
+        raise CheckError(str(error))
+    return Counter(inst.getMaster().getName() for inst in database.getChip().getBlock().getInsts())
 
 
 def masters_from_verilog(path, top):
