@@ -55,35 +55,42 @@ stand in `signoff/pending`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, design review, verification plan, integration notes |
 | `rtl/` | Verilog of every unit, one module per file; `rtl/macros/` holds the SRAM models and the clock-gate cell model |
 | `model/` | bit-exact Python reference model |
-| `tb/`, `tests/` | top-level testbench, model tests, the case generator and its generated cases, scan flush simulation |
+| `tb/`, `tests/` | top-level testbench, model tests, the case generator and its generated cases, scan flush and four-state reset simulations |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, seven-layer technology generator, floorplan check |
+| `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, seven-layer technology generator, floorplan check, physical checks (`flow/checks/`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
 
-The project needs the installed tools below and nothing from a package
-registry except pytest.
+The project needs the installed tools below. From a package registry it takes
+only pytest and, where the Python in use lacks it, the klayout module.
 
 | Tool | Use |
 |---|---|
 | `signoff` | the project's sign-off; only `SIGNOFF PASS` is signed off |
-| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys | synthesis, floorplan, placement |
-| Verilator, Icarus Verilog | bench (through `signoff`), scan flush simulation |
-| Python 3 with pytest | reference model and its tests, case generator |
+| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys | synthesis, floorplan, placement, clock trees, routing, views |
+| KLayout and its Python module | GDS merge, layer check on the GDS |
+| Verilator, Icarus Verilog | bench (through `signoff`), scan flush and four-state reset simulations |
+| Python 3 with pytest | reference model and its tests, case generator, physical checks |
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, then `signoff run signoff/paq.toml --only lock,design,bench,goals,mutants` beside the flow through global placement, `signoff run --early` on that database and the floorplan check |
-| `make synth floorplan place` | the flow stage by stage, each from the saved database of the one before |
+| `make test` | the test command: model tests, the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,goals,mutants,coverage` beside the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make flow` | synthesis, floorplan, placement, clock trees, routing, fill, final report and GDS, each stage from the saved database of the one before |
+| `make synth floorplan place cts route finish` | the same stages one at a time |
+| `make views` | the hand-off views, one session a mode and corner (see the integration notes) |
+| `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist and the four-state reset simulation |
+| `make feedthrough-timing` | setup and hold with a wire on every reserved M7 track, against the same layout without them |
 | `make check-floorplan` | floorplan, pin, layer, keep-out and M7 reservation targets on the placed database |
 | `make timing-summary STAGE=3_place` | failing endpoints by unit at a stage |
+| `make image` | the layout picture of the final database |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/expected.hex` from `tests/cases/frames.lst` |
 
 `build/` holds every result and is not committed. The thread count of the
