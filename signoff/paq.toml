@@ -162,3 +162,11 @@ reason = "frame number, held from the done request until its acknowledge and cap
 what = "unread_input"
 names = ["HTRANS[0]", "HWDATA[31]"]
 reason = "AHB-Lite: a slave tells transfers apart by HTRANS[1] alone, and no register field uses bit 31 of a write"
+
+# ============================================================================
+# Registers that synthesis removed
+# ============================================================================
+
+[[retimed]]
+registers = ["u_solver.last_mask[0]", "u_solver.issue_mask[0]"]
+reason = "bit 0 of both masks is 1 after every load (8'hff shifted right by at most 7), so synthesis replaced the two registers by the constant; they have no reset, and only their unloaded start state differs"
