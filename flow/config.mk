@@ -114,9 +114,12 @@ export PAQ_SDC                = $(SDC_FILE)
 
 # The router's violations level off after the sixth pass at about 3,650, all
 # at the pins of the accumulator column, and later passes take them down by a
-# few dozen each. Ten passes bound the run, and the rest stand in the
-# sign-off's pending list.
-export DETAILED_ROUTE_END_ITERATION = 10
+# few dozen each (runs r04 and r05). Until the column's pin escape is
+# mended, the first pass alone is run, and its violations stand in the
+# sign-off's pending list. Antenna repair after routing is left out with it,
+# because each repair starts the router again.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
