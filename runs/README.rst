@@ -69,6 +69,25 @@ um2 without macros.
      - 12,838
      - r02_placement.rst
 
+   * - r04 first tree
+     - clock tree
+     - 3.1
+     - 0.0
+     - -60.7
+     - not routed
+     - not routed
+     - not kept
+     - r04_clock_tree_and_routing.rst
+   * - r04 second tree
+     - global route with repair
+     - -56.7
+     - not kept
+     - 10.0
+     - 0
+     - 3,523 after ten passes
+     - not kept
+     - r04_clock_tree_and_routing.rst
+
 The checks that CI runs are recorded in r03_ci_checks.rst.
 
 Hold figures before the clock tree are with ideal clocks and are not repaired

@@ -45,6 +45,7 @@ def main():
         sys.exit(2)
 
     # Fillers only take up what is left, so they stay out of the cell area.
+    # The flow places decaps only as filler, so they are left out with them.
     std_area = macro_area = 0.0
     std_count = macro_count = 0
     for inst in block.getInsts():
@@ -53,7 +54,7 @@ def main():
         if master.isBlock():
             macro_area += area
             macro_count += 1
-        elif not master.getName().startswith("FILLER"):
+        elif not master.getName().startswith(("FILLER", "DECAP")):
             std_area += area
             std_count += 1
     utilization = 100.0 * (std_area + macro_area) / core_area

@@ -7,10 +7,13 @@ that every block reaches one quality target while the frame's mean offset stays
 rate neutral. The engine is one flat hard block, level `paq`, on ASAP7 with
 seven metal layers (M1 to M7) and a 1.0 GHz core clock, with twelve SRAM macros.
 
-![Placed layout of paq](runs/paq_placed.png)
+![Routed layout of paq](runs/paq_routed.png)
 
-The block is **not signed off**. It is placed on its floorplan at full size; the
-clock tree, routing and the full sign-off run are the next work (see Status).
+The block is **not signed off**. The first full pass, run r05, took the full
+design from the RTL through clock trees, routing and GDS to the hand-off views
+and a whole sign-off run in both modes (`func` and `shift`) at every corner.
+Every item that fails there stands in `signoff/pending` with its figure and
+cause. The block is one flat level, so its sign-off timing is flat timing.
 
 ## Targets and results
 
@@ -38,18 +41,27 @@ on the placed database and are described in `runs/r02_placement.rst`.
 ## Status
 
 Closed: the specification, the bit-exact reference model, the full RTL at
-LANES = 4, the top-level bench (all eleven runs pass on the RTL, and the
-mutant check catches 28 of 30 over all modules and 16 of 20 in control
-logic), the seven-layer
-technology set-up, the floorplan with its macro placement, edge pins, M7
-reservation and edge-fed grid, scan insertion, and placement at 1.0 GHz.
+LANES = 4, the top-level bench (all eleven runs pass on the RTL, the mutant
+check catches 30 of 30 over all modules and 17 of 20 in control logic, and
+coverage reaches 99.7% of lines and 99.7% of branches), the seven-layer
+technology set-up, the floorplan, scan insertion in eight chains, the clock
+trees, global routing without overflow, the hand-off views and the project's
+own checks.
 
-Open: the clock tree, routing, GDS and the hand-off views, coverage, and every
-layout, timing and deck check of the full sign-off run, which has not been
-run yet. The block is one flat level, so its sign-off timing is flat timing.
-Timing with wires on the reserved M7 tracks (the top's feedthroughs beside
-block signals) is not yet run. Items that fail in the checks that CI runs
-stand in `signoff/pending`.
+Open, from run r05 (see `runs/r05_first_full_pass.rst` and `signoff/pending`):
+
+@OPEN@
+
+RTL freeze is not declared. The first full pass calls for RTL changes on the
+slowest carry chains and for a new floorplan around the accumulator column,
+so the outline below is the one measured in this pass and not yet frozen:
+
+| Item | Value | Run |
+|---|---|---|
+| die | 231.525 x 185.220 um | r05 |
+| die area | 42,883.06 um2 | r05 |
+| core area | 41,972.73 um2 | r05 |
+| utilization at the first placement | 46.32% (standard cells and macros over the core) | r05 |
 
 ## Layout of the repository
 
