@@ -168,12 +168,12 @@ if { $shared && $mode eq "func" } {
 
   # -bloat_occupied_layers covers every used layer from edge to edge, which
   # on M7 would take the reserved tracks too. M7 is taken instead from a
-  # second abstract at a bloat factor of 1, which merges neighbouring free
-  # tracks and leaves the 0.096 um gap over each reserved track open.
+  # second abstract without bloat, because any bloat widens a signal wire on
+  # the track beside a reserved one across that track.
   set lef_file  $views_dir/$design.lef
   set lef_drawn $::env(OBJECTS_DIR)/views_drawn.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
-  write_abstract_lef -bloat_factor 1 $lef_drawn
+  write_abstract_lef -bloat_factor 0 $lef_drawn
 
   set m7_shapes [layer_obstruction [file_lines $lef_drawn] M7]
   file delete $lef_drawn
