@@ -88,7 +88,18 @@ um2 without macros.
      - not kept
      - r04_clock_tree_and_routing.rst
 
-The checks that CI runs are recorded in r03_ci_checks.rst.
+   * - r05 first full pass
+     - GDS, views and sign-off
+     - -0.98 (sign-off)
+     - -0.98 (sign-off)
+     - -6.0 at FF (sign-off)
+     - 0
+     - 7,888 router violations, 183 shorts
+     - 13,957 routed
+     - r05_first_full_pass.rst
+
+The checks that CI runs are recorded in r03_ci_checks.rst. The routed
+picture of run r05 is runs/paq_routed.png.
 
 Hold figures before the clock tree are with ideal clocks and are not repaired
 at this stage. The placed design of round 3 is the picture in the README.

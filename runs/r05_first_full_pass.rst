@@ -49,4 +49,83 @@ flow's own parasitics.
      -
      - 7,888 violations after two passes
 
-@SIGNOFF@
+The detailed router's violations after its two passes are almost all at the
+accumulator column's pins, as in run r04:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31066.
+   [INFO DRT-0199]   Number of violations = 7888.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   Rect Only            0      0      0      0      0    752      0      0      0
+   Short                0     84      1     73      0     15    200    114      0
+   eolKeepOut           0   1116      0    148      0    592      0   1055      0
+
+2 Sign-off
+==========
+
+The sign-off run read the final database, GDS and netlist of the clean
+clone. The lines below are the tool's own, for the checks that had ended when
+this record was written.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 79 s
+   PASS  placement    4 of 4 items passed, 85 s
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 135 s
+   PASS  bench        15 of 15 items passed, 199 s
+   PASS  coverage     3 of 3 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 268 s
+   PASS  macros       11 of 11 items passed, 319 s
+   PASS  crossings    11 of 11 items passed, 362 s
+   PASS  electrical   13 of 13 items passed, 496 s
+   PASS  parasitics   3 of 3 items passed, 504 s
+   FAIL  slack        33 of 36 items passed, 510 s
+           fail setup/func/SS: -0.000983 ns (at least 0), u_similarity.product_st[1]$_DFF_P_/QN to u_similarity.moment_cov[31]$_DFF_P_/D; 1 of 27988 endpoints miss
+           fail hold/func/FF: -0.005997 ns (at least 0), u_similarity.u_slope_divider.stage_gen[0].tag_q[36]$_DFF_P_/QN to u_moment.fetch_entry[66]$_DFF_P_/SI; 1 of 27967 endpoints miss
+           fail hold/shift/FF: -0.005997 ns (at least 0), the same path; 1 of 27962 endpoints miss
+   PASS  corners      11 of 11 items passed, 510 s
+   FAIL  lvs          6 of 7 items passed, 742 s
+           fail shorts: 183 shorts: VDD to _009697_ to _010449_ to _019118_, VSS to _000759_ ...
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+
+With the sign-off's own extraction, setup misses at one endpoint by less than
+1 ps, the path that the flow read at -30.7 ps after global routing. Hold
+misses at one scan path by 6 ps in both modes. The 183 shorts come from the
+router's unfinished passes.
+
+3 Project checks
+================
+
+``make checks`` on the final database gave the results below.
+
+.. list-table:: Project checks of run r05
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - layer check, routed DEF and GDS
+     - pass, no shape on a reserved M7 track (65,760 M7 shapes in the DEF) and
+       none above M7
+   * - layer check, LEF abstract
+     - failed on 28 M7 obstructions: signal wires beside a reserved track,
+       widened across it by the abstract's bloat. The abstract now takes M7
+       without bloat, and the check was run again on it (below)
+   * - SLVT share
+     - pass, 10.6%
+   * - outline and utilization
+     - failed at 93.06%, because the check counted the decaps that the flow
+       places as filler. Without them it reads 48.87% and passes
+   * - scan flush, final netlist
+     - @FLUSH@
+   * - four-state reset simulation
+     - @RESET@
+
+4 Not checked
+=============
+
+@NOTCHECKED@
+

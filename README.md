@@ -21,22 +21,23 @@ Each figure names the run that gave it (see `runs/README.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz; placed WNS -50 ps or better | placed WNS -5.1 ps, TNS -0.04 ns (ideal clocks, placement parasitics) | r02 round 3 |
-| Fabric clock `hclk` | 400 MHz | met at placement, worst slack +897 ps | r02 round 3 |
-| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,637 synthesized cells, 87,331 placed (taps aside) | r01, r02 |
+| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | setup -0.98 ps at one endpoint in sign-off timing (mode func), every other endpoint met | r05 |
+| Fabric clock `hclk` | 400 MHz | met in sign-off timing | r05 |
+| Hold, every mode and corner | 0 ps or more | -6.0 ps at one scan path at FF (func and shift), every other endpoint met | r05 |
+| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,886 synthesized cells, 103,526 routed (taps included, fill aside) | r05 |
 | Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 |
-| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um, 46% at placement | r02 |
-| Edges | streams west, offsets east, AHB-Lite north | held by the floorplan check | r02, CI |
-| Layers | M1 to M7, reserved M7 tracks free | held by the floorplan check (every reserved track obstructed, none used) | r02, CI |
-| Vt | SLVT at most 32% of instances | 8.9% of placed instances | r02 round 3 |
+| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um, 46.32% at placement, 48.87% routed | r05 |
+| Layers | M1 to M7, reserved M7 tracks free | routed DEF and GDS clean on every reserved track and above M7 | r05, `make checks` |
+| Vt | SLVT at most 32% of instances | 10.6% of the routed instances | r05, `make checks` |
+| Routing | no violation | 7,888 router violations and 183 shorts at the accumulator column's pins | r05 |
 | Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | bench `test=workload` |
 | Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | bench `test=workload` |
 | Sustained frame | ingest plus at most 3,500 | ingest plus 1 | bench `test=workload` |
-| Static IR drop | 3% per rail | not yet run | |
 
-Figures from the bench come from `signoff run signoff/paq.toml --only bench`
-on the RTL. Placement figures come from `make timing-summary STAGE=3_place`
-on the placed database and are described in `runs/r02_placement.rst`.
+Figures from the bench come from the bench check of the sign-off on the RTL.
+Layout and timing figures come from the sign-off run of run r05 and from
+`make checks` on its final database, and are described in
+`runs/r05_first_full_pass.rst`.
 
 ## Status
 
@@ -50,7 +51,10 @@ own checks.
 
 Open, from run r05 (see `runs/r05_first_full_pass.rst` and `signoff/pending`):
 
-@OPEN@
+- Sign-off timing misses at two places: setup by 0.98 ps at one endpoint (`u_similarity.moment_cov[31]`, a 33-bit subtraction that the netlist holds as a chain of majority cells) and hold by 6.0 ps at one scan path at FF in both modes.
+- The detailed router was stopped after two passes and left 7,888 violations, nearly all at the pins of the abutted accumulator column. LVS finds 183 shorts there. The column needs a wider pin channel without core straps.
+- Timing with the top's feedthroughs on the reserved M7 tracks has a script (`make feedthrough-timing`) but no figure in the record yet.
+- The sign-off items still running when this README was written are named in the run record.
 
 RTL freeze is not declared. The first full pass calls for RTL changes on the
 slowest carry chains and for a new floorplan around the accumulator column,
