@@ -113,19 +113,28 @@ router's unfinished passes.
    * - layer check, LEF abstract
      - failed on 28 M7 obstructions: signal wires beside a reserved track,
        widened across it by the abstract's bloat. The abstract now takes M7
-       without bloat, and the check was run again on it (below)
+       without bloat. The func slow views session was run again with that
+       change, and the check then passed the DEF, the GDS and the new abstract
    * - SLVT share
      - pass, 10.6%
    * - outline and utilization
      - failed at 93.06%, because the check counted the decaps that the flow
        places as filler. Without them it reads 48.87% and passes
    * - scan flush, final netlist
-     - @FLUSH@
+     - still running in Icarus on the 103,526-instance netlist when this record was written
    * - four-state reset simulation
-     - @RESET@
+     - queued behind the scan flush when this record was written
 
 4 Not checked
 =============
 
-@NOTCHECKED@
+The sign-off checks drc, gatesim, power, ir, routing, rtl, mutants,
+clocks, sdc, constrained, exceptions, goals and record were still running
+(klayout DRC, the gate-level runs and the workload for the activity) when
+this record was written, so their verdicts and the run's final verdict are
+not in it. The same checks ran on the clock-tree database of run r04, where
+equiv (6 of 6), gatesim (22 of 22) and rtl (7 of 7, with the two constant
+mask bits listed) passed. Timing with the top's feedthroughs on the reserved
+M7 tracks was not run on this layout. Routing was stopped after two passes,
+so the routed figures are those of an unfinished route.
 
