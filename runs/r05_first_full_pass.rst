@@ -89,6 +89,7 @@ this record was written.
    PASS  corners      11 of 11 items passed, 510 s
    FAIL  lvs          6 of 7 items passed, 742 s
            fail shorts: 183 shorts: VDD to _009697_ to _010449_ to _019118_, VSS to _000759_ ...
+   PASS  gatesim      22 of 22 items passed, 1552 s
    N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
 
@@ -121,14 +122,14 @@ router's unfinished passes.
      - failed at 93.06%, because the check counted the decaps that the flow
        places as filler. Without them it reads 48.87% and passes
    * - scan flush, final netlist
-     - still running in Icarus on the 103,526-instance netlist when this record was written
+     - pass, all eight chains (1,905 to 1,906 flip-flops on clk, 283 on hclk) with no mismatch in 3,842 checked cycles each
    * - four-state reset simulation
-     - queued behind the scan flush when this record was written
+     - pass, every control output known after both resets
 
 4 Not checked
 =============
 
-The sign-off checks drc, gatesim, power, ir, routing, rtl, mutants,
+The sign-off checks drc, power, ir, routing, rtl, mutants,
 clocks, sdc, constrained, exceptions, goals and record were still running
 (klayout DRC, the gate-level runs and the workload for the activity) when
 this record was written, so their verdicts and the run's final verdict are
