@@ -90,13 +90,21 @@ this record was written.
    FAIL  lvs          6 of 7 items passed, 742 s
            fail shorts: 183 shorts: VDD to _009697_ to _010449_ to _019118_, VSS to _000759_ ...
    PASS  gatesim      22 of 22 items passed, 1552 s
+   PASS  power        4 of 4 items passed, 1620 s
+   PASS  exceptions   3 of 3 items passed, 1632 s
+   PASS  constrained  19 of 19 items passed, 1632 s
+   FAIL  clocks       13 of 16 items passed, 1633 s
+           fail port_skew/func/SS/clk: 0.074003 ns (at most 0.05), u_solver.u_packer.valid[1]$_SDFFE_PP0P_/CLK at 0.4283, mean 0.3543; 8 of 1079 port registers over
+   PASS  sdc          21 of 21 items passed, 1634 s
    N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
 
 With the sign-off's own extraction, setup misses at one endpoint by less than
 1 ps, the path that the flow read at -30.7 ps after global routing. Hold
 misses at one scan path by 6 ps in both modes. The 183 shorts come from the
-router's unfinished passes.
+router's unfinished passes. The offset packer's output registers sit on the
+late clk branch between the bank rows, 74 ps after the mean at SS, over the
+port-register bound of 50 ps.
 
 3 Project checks
 ================
@@ -129,8 +137,8 @@ router's unfinished passes.
 4 Not checked
 =============
 
-The sign-off checks drc, power, ir, routing, rtl, mutants,
-clocks, sdc, constrained, exceptions, goals and record were still running
+The sign-off checks drc, ir, routing, rtl, mutants, goals and record were
+still running
 (klayout DRC, the gate-level runs and the workload for the activity) when
 this record was written, so their verdicts and the run's final verdict are
 not in it. The same checks ran on the clock-tree database of run r04, where

@@ -54,6 +54,7 @@ Open, from run r05 (see `runs/r05_first_full_pass.rst` and `signoff/pending`):
 - Sign-off timing misses at two places: setup by 0.98 ps at one endpoint (`u_similarity.moment_cov[31]`, a 33-bit subtraction that the netlist holds as a chain of majority cells) and hold by 6.0 ps at one scan path at FF in both modes.
 - The detailed router was stopped after two passes and left 7,888 violations, nearly all at the pins of the abutted accumulator column. LVS finds 183 shorts there. The column needs a wider pin channel without core straps.
 - Timing with the top's feedthroughs on the reserved M7 tracks has a script (`make feedthrough-timing`) but no figure in the record yet.
+- Eight port registers of the offset packer sit on a late clk branch, 74 ps after the mean at SS (bound 50 ps).
 - The sign-off items still running when this README was written are named in the run record.
 
 RTL freeze is not declared. The first full pass calls for RTL changes on the
