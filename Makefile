@@ -156,7 +156,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 # The project's physical checks against their clean and bad cases
-test-checks:
+test-checks: tech
 	flow/checks/run_cases.sh build/checks
 
 test-bench:
