@@ -58,7 +58,7 @@ place-global: tech
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-.PHONY: cts route finish gds flow
+.PHONY: cts route eco finish gds flow
 
 cts: tech
 	@test -f $(FLOW_RESULTS)/3_place.odb || { echo "cts: no 3_place.odb, run make place first"; exit 1; }
@@ -68,7 +68,17 @@ cts: tech
 route: tech
 	@test -f $(FLOW_RESULTS)/4_cts.odb || { echo "route: no 4_cts.odb, run make cts first"; exit 1; }
 	$(ORFS) clean_route
+	rm -f $(FLOW_RESULTS)/5_route_pre_eco.*
 	$(ORFS) do-route
+
+# Timing ECO on the routed block (flow/scripts/eco.tcl). The router's own
+# database is kept as 5_route_pre_eco.odb, and the ECO writes 5_route.odb.
+eco: tech
+	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "eco: no 5_route.odb, run make route first"; exit 1; }
+	test -f $(FLOW_RESULTS)/5_route_pre_eco.odb || { \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_pre_eco.sdc; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 finish: tech
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "finish: no 5_route.odb, run make route first"; exit 1; }
@@ -83,6 +93,7 @@ flow:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) finish
 
 .PHONY: views

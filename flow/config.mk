@@ -54,8 +54,11 @@ export ADDER_MAP_FILE     :=
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# DIE_AREA and CORE_AREA stay unset until RTL freeze, and the outline
-# hook sizes the block from the synthesized netlist.
+# The outline is frozen with the RTL (see the README). The outline hook
+# sized it from the synthesized netlist of run r05 (46% of the core at the
+# first placement) and now only notes that the outline is frozen.
+export DIE_AREA            = 0 0 231.525 185.220
+export CORE_AREA           = 1.080 1.080 230.364 184.140
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl
 
@@ -112,15 +115,9 @@ export PAQ_SDC                = $(SDC_FILE)
 # Routing
 # ----------------------------------------------------------------------------
 
-# The router's violations level off after the sixth pass at about 3,650, all
-# at the pins of the accumulator column, and later passes take them down by a
-# few dozen each (runs r04 and r05). Until the column's pin escape is
-# mended, the first pass alone is run, and its violations stand in the
-# sign-off's pending list. Antenna repair after routing is left out with it,
-# because each repair starts the router again.
-export DETAILED_ROUTE_END_ITERATION = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
-
+# The router runs to its own end. Its violations in runs r04 and r05 stood
+# at the pins of the two middle accumulator macros, which lay off the M4
+# track grid; the floorplan now stacks the column on the grid.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS    = 1

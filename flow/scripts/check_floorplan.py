@@ -175,7 +175,9 @@ def check_macros(block):
         boxes = sorted((inst.getBBox() for inst in accums), key=lambda box: box.yMin())
         check(all(inst.getOrient() == "MY" for inst in accums), "accumulators", "orientation MY, pins east")
         check(len({box.xMin() for box in boxes}) == 1, "accumulators", "one column")
-        check(all(boxes[i].yMax() == boxes[i + 1].yMin() for i in range(3)), "accumulators", "abutted")
+        gaps = [boxes[i + 1].yMin() - boxes[i].yMax() for i in range(3)]
+        check(all(0 <= g < flush for g in gaps), "accumulators",
+              f"stacked, gaps {[round(um(block, g), 3) for g in gaps]} um, each under {FLUSH_UM} um")
         bottom, top = boxes[0].yMin(), boxes[-1].yMax()
         middle = abs((bottom + top) - (core.yMin() + core.yMax())) // 2
         check(middle < flush, "accumulators", f"column centered on the core height, off by {um(block, middle):.3f} um")
@@ -197,8 +199,9 @@ def check_macros(block):
             dx = max(b.xMin() - a.xMax(), a.xMin() - b.xMax(), 0)
             dy = max(b.yMin() - a.yMax(), a.yMin() - b.yMax(), 0)
             distance = max(dx, dy)
-            touching = (dx == 0 and dy == 0)
             same_column = first.getMaster() == second.getMaster()
+            stacked = same_column and first.getMaster().getName() == ACCUM_MASTER and dx == 0 and dy < flush
+            touching = (dx == 0 and dy == 0) or stacked
             if touching and not same_column:
                 failures.append(f"macros: {first.getName()} and {second.getName()} overlap or touch")
             elif not touching and distance < gap:
@@ -207,6 +210,41 @@ def check_macros(block):
         failures.append(f"macros: {len(all_macros)} macros, expected 12")
     if len(failures) == before:
         passes.append(f"macros: {len(all_macros)} apart by 14 um or more, or abutted in their column")
+
+
+def check_macro_pins(block):
+    """Every macro pin on a horizontal layer lies centered on one of its tracks."""
+    tech = block.getTech()
+    off_track = []
+    count = 0
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                for geometry in mpin.getGeometry():
+                    layer = geometry.getTechLayer()
+                    if layer is None or layer.getDirection() != "HORIZONTAL":
+                        continue
+                    grid = block.findTrackGrid(layer)
+                    if grid is None:
+                        stop(f"no track grid on {layer.getName()}")
+                    tracks = grid.getGridY()
+                    if len(tracks) < 2:
+                        stop(f"track grid on {layer.getName()} has under two tracks")
+                    corners = [odb.Point(geometry.xMin(), geometry.yMin()),
+                               odb.Point(geometry.xMax(), geometry.yMax())]
+                    for corner in corners:
+                        inst.getTransform().apply(corner)
+                    center = (corners[0].y() + corners[1].y()) // 2
+                    count += 1
+                    if (center - tracks[0]) % (tracks[1] - tracks[0]) != 0:
+                        off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(count > 0 and not off_track, "macro pins",
+          f"{count - len(off_track)} of {count} horizontal macro pin shapes on track"
+          + (f", off track: {', '.join(off_track[:6])}{' ...' if len(off_track) > 6 else ''}" if off_track else ""))
 
 
 def check_pins(block):
@@ -519,6 +557,7 @@ def main():
     check_outline(block)
     check_utilization(block)
     check_macros(block)
+    check_macro_pins(block)
     check_pins(block)
     check_supply_pins(block)
     check_layers(block, settings)

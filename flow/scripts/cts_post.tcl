@@ -19,34 +19,46 @@ foreach entry $::paq_sram_clock {
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] ok px py
-  set best ""
-  set best_d 0
+  set ranked {}
   foreach reg_name $registers {
     set reg [$block findInst $reg_name]
     if { $reg == "NULL" } {
       continue
     }
     lassign [$reg getLocation] rx ry
-    set d [expr { abs($rx - $px) + abs($ry - $py) }]
-    if { $best eq "" || $d < $best_d } {
-      set best $reg
-      set best_d $d
-    }
+    lappend ranked [list [expr { abs($rx - $px) + abs($ry - $py) }] $reg]
   }
-  if { $best eq "" } {
+  if { $ranked == {} } {
     utl::error FLW 941 "cts_post: no register left for $inst_name/$pin"
   }
 
-  # Leaf buffer of that register and the net that feeds it
-  set leaf [[$best findITerm CLK] getNet]
-  set driver [$leaf getFirstOutput]
-  if { $driver == "NULL" } {
-    utl::error FLW 944 "cts_post: [$leaf getName] has no driver"
+  # Leaf buffer of the nearest register whose feed net has no macro buffer
+  # yet, and the net that feeds it. In run r05 six banks' buffers hung on one
+  # feed net, and its registers were clocked up to 130 ps late.
+  set best ""
+  set feed ""
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set reg [lindex $entry 1]
+    set leaf [[$reg findITerm CLK] getNet]
+    set driver [$leaf getFirstOutput]
+    if { $driver == "NULL" } {
+      utl::error FLW 944 "cts_post: [$leaf getName] has no driver"
+    }
+    set candidate [[[$driver getInst] findITerm A] getNet]
+    if { $candidate == "NULL" } {
+      utl::error FLW 945 "cts_post: leaf buffer [[$driver getInst] getName] has no input net"
+    }
+    if { $best eq "" } {
+      set best $reg
+      set feed $candidate
+    }
+    if { ![info exists used_feed([$candidate getName])] } {
+      set best $reg
+      set feed $candidate
+      break
+    }
   }
-  set feed [[[$driver getInst] findITerm A] getNet]
-  if { $feed == "NULL" } {
-    utl::error FLW 945 "cts_post: leaf buffer [[$driver getInst] getName] has no input net"
-  }
+  set used_feed([$feed getName]) 1
 
   # Own buffer beside the macro pin
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
@@ -63,12 +75,36 @@ foreach entry $::paq_sram_clock {
 detailed_placement
 global_connect
 
-# Port budgets count from the registers' mean clock arrival once the tree is
-# built, so the constraints are read again (SDC_FILE is unset in this stage).
-set ::clock_tree_built 1
+# ----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 50 ps of their clock's
+# mean arrival at every corner. A port register further out than
+# port_limit_ps at either corner moves to the nearest leaf net whose
+# registers arrive within port_target_ps of the mean, at most
+# port_net_moves registers to a net. The latencies are those of
+# ::clock_arrival, which the constraints source, with placement parasitics.
+set port_limit_ps  35.0
+set port_target_ps 10.0
+set port_net_moves 3
+
+source [file join [file dirname [info script]] port_balance.tcl]
+
 if { ![info exists ::env(PAQ_SDC)] || ![file exists $::env(PAQ_SDC)] } {
   utl::error FLW 943 "cts_post: PAQ_SDC does not name the constraints"
 }
+# The stage's constraints were written by the flow and load no clock arrival
+# procedures, so the constraints are read once as before the tree.
+source $::env(PAQ_SDC)
+if { [info commands ::clock_arrival::latencies] eq "" } {
+  utl::error FLW 946 "cts_post: the constraints did not source the clock arrival procedures"
+}
+paq_balance_ports $port_limit_ps $port_target_ps $port_net_moves
+
+# Port budgets count from the registers' mean clock arrival once the tree is
+# built, so the constraints are read again (SDC_FILE is unset in this stage).
+set ::clock_tree_built 1
 source $::env(PAQ_SDC)
 set_propagated_clock [all_clocks]
 

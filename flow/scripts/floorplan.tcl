@@ -118,7 +118,11 @@ set accums       [macros_by_index fakeregfile_64x64 4]
 set accum_master [[lindex $accums 0] getMaster]
 set accum_width  [$accum_master getWidth]
 set accum_height [$accum_master getHeight]
-set column_height [expr { 4 * $accum_height }]
+# The pins sit on M4 tracks only where the macro's origin is on the 48 nm
+# grid, and the 28 um height is not a multiple of it, so the column stacks
+# at the next multiple of the grid, with 32 nm between the macros.
+set accum_pitch   [snap_up $accum_height $macro_grid]
+set column_height [expr { 3 * $accum_pitch + $accum_height }]
 
 # Centered a third of the way in, or further west to clear the banks.
 set third_x  [expr { $core_x1 + ($core_x2 - $core_x1) / 3 - $accum_width / 2 }]
@@ -135,7 +139,7 @@ if { $accum_y1 - $core_y1 < $macro_gap || $core_y2 - $accum_y2 < $macro_gap } {
 }
 
 foreach inst $accums index {0 1 2 3} {
-  set y [expr { $accum_y2 - ($index + 1) * $accum_height }]
+  set y [expr { $accum_y1 + (3 - $index) * $accum_pitch }]
   place_macro_at $inst $accum_x $y MY
 }
 

@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# port_balance.tcl : port registers onto leaf nets near the mean arrival
+# ----------------------------------------------------------------------------
+
+# Sourced by cts_post.tcl once the tree is built, with the clocks defined and
+# ::clock_arrival loaded by the constraints.
+
+# Registers on port paths: startpoints of paths to outputs and endpoints of
+# paths from inputs. The clocks and the test-mode controls, which sign-off
+# holds by case analysis, are no port paths.
+proc paq_port_registers {} {
+  set names {}
+  foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] ni {clk hclk scan_en test_mode} } {
+      lappend inputs $port
+    }
+  }
+  foreach cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  return $names
+}
+
+proc paq_balance_ports { limit_ps target_ps net_moves } {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set ports [paq_port_registers]
+  set moved 0
+  dict for {clock pins} $latencies {
+    set leaf {}
+    set leaf_nets {}
+    # Mean at each corner, and each leaf net's mean at each corner
+    set sums {}
+    set count 0
+    dict for {pin corners} $pins {
+      incr count
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set net_name [$net getName]
+      dict for {corner time} $corners {
+        set sum [expr { [dict exists $sums $corner] ? [dict get $sums $corner] : 0.0 }]
+        dict set sums $corner [expr { $sum + $time }]
+        dict lappend leaf $net_name,$corner $time
+      }
+      dict set leaf_nets $net_name $net
+    }
+    set corner_names [dict keys $sums]
+    foreach corner $corner_names {
+      set mean($corner) [expr { [dict get $sums $corner] / $count }]
+    }
+    set on_time {}
+    dict for {net_name net} $leaf_nets {
+      set off 0.0
+      foreach corner $corner_names {
+        set times [dict get $leaf $net_name,$corner]
+        set net_mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+        set off [expr { max($off, abs($net_mean - $mean($corner)) * 1e12) }]
+      }
+      set driver [$net getFirstOutput]
+      if { $off <= $target_ps && $driver != "NULL" } {
+        lassign [[$driver getInst] getLocation] dx dy
+        lappend on_time [list $net $dx $dy]
+      }
+    }
+    set late 0
+    dict for {pin corners} $pins {
+      set inst_name [get_full_name [$pin instance]]
+      if { ![dict exists $ports $inst_name] } {
+        continue
+      }
+      set off 0.0
+      foreach corner $corner_names {
+        set off [expr { max($off, abs([dict get $corners $corner] - $mean($corner)) * 1e12) }]
+      }
+      if { $off <= $limit_ps } {
+        continue
+      }
+      incr late
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst  [$iterm getInst]
+      lassign [$inst getLocation] rx ry
+      set best ""
+      foreach entry $on_time {
+        lassign $entry net dx dy
+        if { [info exists moves([$net getName])] && $moves([$net getName]) >= $net_moves } {
+          continue
+        }
+        set d [expr { abs($dx - $rx) + abs($dy - $ry) }]
+        if { $best eq "" || $d < $best_d } {
+          set best $net
+          set best_d $d
+        }
+      }
+      if { $best eq "" } {
+        utl::warn FLW 947 "cts_post: no on-time leaf net left for $inst_name"
+        continue
+      }
+      set from [[$iterm getNet] getName]
+      $iterm disconnect
+      $iterm connect $best
+      incr moves([$best getName])
+      incr moved
+      utl::info FLW 948 [format "cts_post: %s %.1f ps off the %s mean, from %s to %s (%.1f um)" \
+        $inst_name $off $clock $from [$best getName] [expr { $best_d / 1000.0 }]]
+    }
+    utl::info FLW 949 "cts_post: $clock has $late port registers over $limit_ps ps from its mean"
+  }
+  return $moved
+}
+
