@@ -179,11 +179,13 @@ early:
 	    --out $(SIGNOFF_OUT)/paq-early
 
 # The flow through global placement, then the constraints and taps in
-# every mode and the floorplan targets on that database.
+# every mode and the floorplan targets on that database. CI places without
+# the placer's timing-driven passes, which took 10 of its 24 minutes; the
+# flow's own placement (make place) keeps them.
 test-flow:
 	$(MAKE) synth
 	$(MAKE) floorplan
-	$(MAKE) place-global
+	$(MAKE) place-global GPL_TIMING_DRIVEN=0
 	$(MAKE) early PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
