@@ -18,6 +18,7 @@
     "rtl/paq_moment_lane.v",
     "rtl/paq_offset_packer.v",
     "rtl/paq_reset_sync.v",
+    "rtl/paq_select_add.v",
     "rtl/paq_select_subtract.v",
     "rtl/paq_similarity.v",
     "rtl/paq_skid.v",

@@ -275,13 +275,54 @@ module paq_similarity (
         end
     end
 
+    // The four 32-bit differences and sums run register to register at the
+    // full clock rate. As plain operators they synthesize to 32-stage ripple
+    // chains, and the covariance difference missed setup in the first full
+    // pass (run r05), so each is built from carry-select halves.
+    wire [31:0] vs_difference;
+    wire [31:0] vt_difference;
+    wire [31:0] cov_difference;
+    wire        cov_borrow;
+    wire [31:0] squares_sum;
+    wire        squares_carry;
+    wire        vs_borrow_unused;
+    wire        vt_borrow_unused;
+
+    paq_select_subtract #(.WIDTH(32)) u_vs_subtract (
+        .minuend    (product_nss),
+        .subtrahend (product_ss),
+        .difference (vs_difference),
+        .borrow     (vs_borrow_unused)
+    );
+
+    paq_select_subtract #(.WIDTH(32)) u_vt_subtract (
+        .minuend    (product_ntt),
+        .subtrahend (product_tt),
+        .difference (vt_difference),
+        .borrow     (vt_borrow_unused)
+    );
+
+    paq_select_subtract #(.WIDTH(32)) u_cov_subtract (
+        .minuend    (product_nst),
+        .subtrahend (product_st),
+        .difference (cov_difference),
+        .borrow     (cov_borrow)
+    );
+
+    paq_select_add #(.WIDTH(32)) u_squares_add (
+        .augend (product_ss),
+        .addend (product_tt),
+        .sum    (squares_sum),
+        .carry  (squares_carry)
+    );
+
     always @(posedge similarity_clk) begin
         moment_trial   <= product_trial;
-        moment_vs      <= product_nss - product_ss;
-        moment_vt      <= product_ntt - product_tt;
-        moment_cov     <= {1'b0, product_nst} - {1'b0, product_st};
+        moment_vs      <= vs_difference;
+        moment_vt      <= vt_difference;
+        moment_cov     <= {cov_borrow, cov_difference};
         moment_lnum    <= {product_st, 2'd0} + {14'd0, product_c1};
-        moment_squares <= {1'b0, product_ss} + {1'b0, product_tt};
+        moment_squares <= {squares_carry, squares_sum};
         moment_c1      <= product_c1;
         moment_c2      <= product_c2;
         moment_msb_m   <= product_msb_m;
