@@ -503,7 +503,10 @@ The layout follows the data flow from west to east. The input streams enter
 on the west edge, where the ingest and the moment lanes are placed. The four
 accumulator macros stand in one column about a third of the way in, mirrored
 so that their pins face east toward the read-modify-write logic and the
-similarity unit. The eight map banks stand in two rows of four, flush with
+similarity unit. The macros' pins lie on the M4 track grid only where a
+macro's origin is on the 48 nm grid, and the 28 um macro height is not a
+multiple of it, so the column stacks the macros at a pitch of 28.032 um,
+with 32 nm between them. The eight map banks stand in two rows of four, flush with
 the north and south core edges and the east core edge. The banks of each pair
 face a 20 um channel that holds their solver lanes, and back-to-back banks
 abut. The solver's lane-sum tree, bisection and output packer sit between the
@@ -542,15 +545,20 @@ tree builder balances gated and free branches together.
 The twelve macros are not sinks of the tree builder, because it would put
 them on a tree of their own, clocked well ahead of the registers that they
 exchange data with. Their clock pins are taken off before the tree. After
-it, each pin gets a BUFx12 of its own, fed from the net that feeds the leaf
-buffer of the nearest register that shared its clock. A macro clock pin
-(25 fF) loads as much as fifty register clock pins, so it is kept off the
-leaf nets.
+it, each pin gets a BUFx12 of its own beside the pin. It is fed from one of
+the nets that feed the leaf buffers of the registers that shared the macro's
+clock: the one whose driver is nearest the pin, among those that have no
+macro buffer yet. A macro clock pin (25 fF) loads as much as fifty
+register clock pins, so it is kept off the leaf nets.
 
-The constraints are read again once the tree is built, so that the port
-budgets count from the registers' mean clock arrival. The registers on port
-paths must lie within 30 ps of that mean at every corner, and the clock-pin
-slew must be at most 60 ps at the typical corner.
+The registers on port paths must lie within 5% of the period (50 ps) of
+their clock's mean arrival at every corner, and the clock-pin slew must be
+at most 60 ps at the typical corner. After the macro buffers, each port
+register more than 35 ps from the mean at either corner, with placement
+parasitics, moves to the nearest leaf net whose registers arrive within
+10 ps of the mean, at most three registers to a net. The constraints are then
+read again, so that the port budgets count from the registers' mean clock
+arrival with the built tree.
 
 The table below gives the clock arrival at the register and macro clock pins
 in the trial run r04 after the tree, with placement parasitics.

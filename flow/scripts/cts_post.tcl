@@ -5,9 +5,9 @@
 
 set block [ord::get_db_block]
 
-# Each macro clock pin gets a buffer of its own, driven from the input of the
-# leaf buffer of the nearest register that shared its clock net before the
-# tree. A macro clock pin loads as much as fifty register clock pins, so it is
+# Each macro clock pin gets a buffer of its own, driven from the feed net of
+# a leaf buffer of the registers that shared its clock net before the tree,
+# the one whose driver is nearest the pin. A macro clock pin loads as much as fifty register clock pins, so it is
 # kept off the leaf nets, where it would slow every register on the leaf.
 if { ![info exists ::paq_sram_clock] } {
   utl::error FLW 940 "cts_post: cts_pre.tcl did not run"
@@ -19,36 +19,49 @@ foreach entry $::paq_sram_clock {
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] ok px py
-  set ranked {}
+  # Feed nets: the input nets of the leaf buffers of the registers that
+  # shared the macro's clock net before the tree, each with its driver.
+  set candidates {}
   foreach reg_name $registers {
     set reg [$block findInst $reg_name]
     if { $reg == "NULL" } {
       continue
     }
-    lassign [$reg getLocation] rx ry
-    lappend ranked [list [expr { abs($rx - $px) + abs($ry - $py) }] $reg]
-  }
-  if { $ranked == {} } {
-    utl::error FLW 941 "cts_post: no register left for $inst_name/$pin"
-  }
-
-  # Leaf buffer of the nearest register whose feed net has no macro buffer
-  # yet, and the net that feeds it. In run r05 six banks' buffers hung on one
-  # feed net, and its registers were clocked up to 130 ps late.
-  set best ""
-  set feed ""
-  foreach entry [lsort -integer -index 0 $ranked] {
-    set reg [lindex $entry 1]
     set leaf [[$reg findITerm CLK] getNet]
     set driver [$leaf getFirstOutput]
     if { $driver == "NULL" } {
       utl::error FLW 944 "cts_post: [$leaf getName] has no driver"
     }
-    set candidate [[[$driver getInst] findITerm A] getNet]
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" } {
+      continue
+    }
+    set candidate [$input getNet]
     if { $candidate == "NULL" } {
       utl::error FLW 945 "cts_post: leaf buffer [[$driver getInst] getName] has no input net"
     }
-    if { $best eq "" } {
+    set feed_driver [$candidate getFirstOutput]
+    if { $feed_driver == "NULL" || [info exists seen([$candidate getName])] } {
+      continue
+    }
+    set seen([$candidate getName]) 1
+    lassign [[$feed_driver getInst] getLocation] fx fy
+    lappend candidates [list [expr { abs($fx - $px) + abs($fy - $py) }] $candidate $reg]
+  }
+  array unset seen
+  if { $candidates == {} } {
+    utl::error FLW 941 "cts_post: no feed net left for $inst_name/$pin"
+  }
+
+  # The feed net whose driver is nearest the macro pin and has no macro
+  # buffer yet. In run r05 six banks' buffers hung on one feed net. In run
+  # r06, each on the feed of the nearest register, five banks were clocked
+  # 49 to 150 ps after the registers' mean (SS, placement parasitics).
+  set best ""
+  set feed ""
+  foreach entry [lsort -integer -index 0 $candidates] {
+    lassign $entry distance candidate reg
+    if { $feed eq "" } {
       set best $reg
       set feed $candidate
     }
