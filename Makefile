@@ -73,6 +73,9 @@ route: tech
 
 # Timing ECO on the routed block (flow/scripts/eco.tcl). The router's own
 # database is kept as 5_route_pre_eco.odb, and the ECO writes 5_route.odb.
+# It is not part of make flow: on run r06 its detailed route counted
+# 2,078,130 violations in the first pass after 38 nets had been taken off,
+# and was stopped. The cause is not found yet.
 eco: tech
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "eco: no 5_route.odb, run make route first"; exit 1; }
 	test -f $(FLOW_RESULTS)/5_route_pre_eco.odb || { \
@@ -93,7 +96,6 @@ flow:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
-	$(MAKE) eco
 	$(MAKE) finish
 
 .PHONY: views

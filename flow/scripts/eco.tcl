@@ -101,7 +101,7 @@ dict for {name flag} $touched {
     incr rewired
   }
 }
-utl::info FLW 960 "eco: [dict size $touched] nets touched, $rewired wires taken off"
+utl::info FLW 970 "eco: [dict size $touched] nets touched, $rewired wires taken off"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
