@@ -97,6 +97,24 @@ um2 without macros.
      - 7,888 router violations, 183 shorts
      - 13,957 routed
      - r05_first_full_pass.rst
+   * - r06
+     - detailed route (ECO stopped)
+     - -51.3 at global route
+     - -222 (endpoints)
+     - 7.8
+     - 0
+     - 0 router violations
+     - see the log
+     - r06_column_on_track.rst
+   * - r07
+     - detailed route, finish under way
+     - -8.1 routed, flow's extraction
+     - -14.4
+     - -1.9
+     - 0
+     - 0 router violations
+     - see the log
+     - r07_frozen_rtl.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed
 picture of run r05 is runs/paq_routed.png.

@@ -143,7 +143,30 @@ still running
 this record was written, so their verdicts and the run's final verdict are
 not in it. The same checks ran on the clock-tree database of run r04, where
 equiv (6 of 6), gatesim (22 of 22) and rtl (7 of 7, with the two constant
-mask bits listed) passed. Timing with the top's feedthroughs on the reserved
-M7 tracks was not run on this layout. Routing was stopped after two passes,
-so the routed figures are those of an unfinished route.
+mask bits listed) passed. Routing was stopped after two passes, so the
+routed figures are those of an unfinished route.
+
+5 Timing with the top's feedthroughs
+====================================
+
+``make feedthrough-timing`` ran on this layout after the sign-off run had
+started. The slow corner finished; the fast corner was stopped by the end of
+the session after its first extraction, so it has no figure.
+
+.. code-block:: text
+
+   Feedthrough timing of 6_final.odb, mode func, corner slow
+   reserved M7 tracks               1206
+   signal nets on M7                  25
+   next to a reserved track           25
+   M7 length next to one (um)      336.7
+
+   case      setup WNS    setup TNS   hold WNS     hold TNS      near pF    signal pF
+   base           -7.5         -8.1        4.8          0.0        0.271       61.457
+   feed           -7.8         -8.4        5.3          0.0        0.300       61.617
+   change         -0.3         -0.2        0.4          0.0        0.030        0.160
+
+The base case is the script's own extraction and timing, which reads setup
+6.5 ps worse than the sign-off's on the same layout; the change from the
+feedthroughs is 0.3 ps of setup.
 

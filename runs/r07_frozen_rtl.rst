@@ -1,0 +1,76 @@
+.. ----------------------------------------------------------------------------
+.. r07_frozen_rtl.rst : first run on the frozen RTL
+.. ----------------------------------------------------------------------------
+
+======================================
+Run r07: First Run on the Frozen RTL
+======================================
+
+Run r07 ran ``make flow`` on 8 threads in a clean clone at the commit "RTL:
+carry-select halves for the moment differences and the sum of squares",
+with the clock-tree change of the next commit (each macro buffer on the feed
+net whose driver is nearest the macro pin) pulled in before the tree was
+built. Slack is at the SS corner in ps with the flow's own parasitics.
+
+1 Flow
+======
+
+.. list-table:: Stages of run r07
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Notes
+   * - synthesis
+     - not timed
+     -
+     -
+     - 86,648 cells (86,886 before the RTL change)
+   * - placement
+     - see the log
+     -
+     - ideal clocks
+     - 19,138 um2 of cells and macros, 45.60% of the core
+   * - clock trees
+     - -11.8
+     - -57.5
+     - 6.4
+     - 5,265 hold buffers; 36 port registers moved
+   * - global route
+     - -38.4
+     - -294.8 (endpoints)
+     - 10.0
+     - no overflow, 14.54% of the resources; worst endpoint
+       ``u_solver.lane_gen[4].u_lane.product_high_3[28]``; 1,665 hold buffers
+   * - detailed route
+     - -8.1
+     - -14.4
+     - -1.9
+     - flow's extraction at both corners (the ECO's first report); 0
+       violations after 8 passes (25672, 3806, 2691, 159, 16, 4, 4, 0), 0
+       antenna violations, 55 minutes
+
+The covariance difference, which held run r06's global-route repair at
+-51.3 ps, is no longer among the worst endpoints.
+
+2 Timing ECO
+============
+
+``make eco`` resized 45 cells and added one hold buffer, touched 236 nets
+and took the wires off 89. Its detailed route counted 2,044,740 violations
+in the first pass and stopped with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_similarity.weight_index\[9\]$_DFF_P_/SE does not have access point
+
+The ECO wrote nothing, and the finish ran on the router's own database.
+
+3 Not done in this run
+======================
+
+The finish, the views, the project's checks and the sign-off run were
+started or still to come when this record was written; their results are
+not in it.

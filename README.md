@@ -12,8 +12,11 @@ seven metal layers (M1 to M7) and a 1.0 GHz core clock, with twelve SRAM macros.
 The block is **not signed off**. The first full pass, run r05, took the full
 design from the RTL through clock trees, routing and GDS to the hand-off views
 and a whole sign-off run in both modes (`func` and `shift`) at every corner.
-Every item that fails there stands in `signoff/pending` with its figure and
-cause. The block is one flat level, so its sign-off timing is flat timing.
+Runs r06 and r07 then routed the block without a single router violation,
+after the accumulator column was put on the M4 track grid; r07 is the first
+run on the frozen RTL. Every item that fails in sign-off stands in
+`signoff/pending` with its figure and cause. The block is one flat level, so
+its sign-off timing is flat timing.
 
 ## Targets and results
 
@@ -21,23 +24,23 @@ Each figure names the run that gave it (see `runs/README.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | setup -0.98 ps at one endpoint in sign-off timing (mode func), every other endpoint met | r05 |
+| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: setup -0.98 ps at one endpoint (r05); flow's extraction on the routed r07: setup WNS -8.1 ps, TNS -14.4 ps (no sign-off run yet) | r05, r07 |
 | Fabric clock `hclk` | 400 MHz | met in sign-off timing | r05 |
-| Hold, every mode and corner | 0 ps or more | -6.0 ps at one scan path at FF (func and shift), every other endpoint met | r05 |
-| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,886 synthesized cells, 103,526 routed (taps included, fill aside) | r05 |
+| Hold, every mode and corner | 0 ps or more | sign-off: -6.0 ps at one scan path at FF (r05); flow's extraction on the routed r07: -1.9 ps | r05, r07 |
+| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,648 synthesized cells | r07 |
 | Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 |
-| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um, 46.32% at placement, 48.87% routed | r05 |
+| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen), 46.32% at placement (r05), 45.60% (r07) | r05, r07 |
 | Layers | M1 to M7, reserved M7 tracks free | routed DEF and GDS clean on every reserved track and above M7 | r05, `make checks` |
 | Vt | SLVT at most 32% of instances | 10.6% of the routed instances | r05, `make checks` |
-| Routing | no violation | 7,888 router violations and 183 shorts at the accumulator column's pins | r05 |
+| Routing | no violation | 0 router violations and 0 antenna violations after 8 passes | r06, r07 |
 | Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | bench `test=workload` |
 | Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | bench `test=workload` |
 | Sustained frame | ingest plus at most 3,500 | ingest plus 1 | bench `test=workload` |
 
 Figures from the bench come from the bench check of the sign-off on the RTL.
-Layout and timing figures come from the sign-off run of run r05 and from
-`make checks` on its final database, and are described in
-`runs/r05_first_full_pass.rst`.
+Layout and timing figures of r05 come from its sign-off run and from
+`make checks`; those of r06 and r07 from the flow's logs, as described in
+`runs/r06_column_on_track.rst` and `runs/r07_frozen_rtl.rst`.
 
 ## Status
 
@@ -46,27 +49,32 @@ LANES = 4, the top-level bench (all eleven runs pass on the RTL, the mutant
 check catches 30 of 30 over all modules and 17 of 20 in control logic, and
 coverage reaches 99.7% of lines and 99.7% of branches), the seven-layer
 technology set-up, the floorplan, scan insertion in eight chains, the clock
-trees, global routing without overflow, the hand-off views and the project's
-own checks.
+trees, global and detailed routing without violation, the hand-off views and
+the project's own checks.
 
-Open, from run r05 (see `runs/r05_first_full_pass.rst` and `signoff/pending`):
+Open (see `runs/r07_frozen_rtl.rst` and `signoff/pending`):
 
-- Sign-off timing misses at two places: setup by 0.98 ps at one endpoint (`u_similarity.moment_cov[31]`, a 33-bit subtraction that the netlist holds as a chain of majority cells) and hold by 6.0 ps at one scan path at FF in both modes.
-- The detailed router was stopped after two passes and left 7,888 violations, nearly all at the pins of the abutted accumulator column. LVS finds 183 shorts there. The column needs a wider pin channel without core straps.
-- Timing with the top's feedthroughs on the reserved M7 tracks has a script (`make feedthrough-timing`) but no figure in the record yet.
-- Eight port registers of the offset packer sit on a late clk branch, 74 ps after the mean at SS (bound 50 ps).
-- The sign-off items still running when this README was written are named in the run record.
+- No sign-off run has judged a cleanly routed layout yet. Run r07 reached a clean route; its finish, views and sign-off run were not complete when this README was written.
+- Setup: the flow's extraction reads -8.1 ps on r07 (r05's sign-off timing read 6.5 ps better than the same script on r05's layout). Hold: -1.9 ps.
+- The timing ECO stage (`make eco`) is written but not part of `make flow`: its detailed route on a routed block counted about two million violations in its first pass (r06), and on r07 stopped with DRT-1231 (a pin without access point). The cause is not found.
+- Port skew: the r05 sign-off found eight offset-packer registers 74 ps after the mean; the tree's port-register balance (35 ps limit at placement parasitics) moved 45 (r06) and 36 (r07) registers, not yet judged by sign-off.
+- Timing with the top's feedthroughs on the reserved M7 tracks: -0.3 ps of setup on r05's layout at the slow corner; the fast corner has no figure.
 
-RTL freeze is not declared. The first full pass calls for RTL changes on the
-slowest carry chains and for a new floorplan around the accumulator column,
-so the outline below is the one measured in this pass and not yet frozen:
+## RTL freeze
+
+The RTL is frozen for closure at the commit "RTL: carry-select halves for the
+moment differences and the sum of squares", the last RTL change, which runs
+r05 and r06 called for (the covariance difference missed setup by 0.98 ps in
+r05's sign-off and held the global-route repair of r06 at -51.3 ps). The
+outline is frozen in `flow/config.mk` with the figures of run r05, and a goal
+in `signoff/paq.toml` holds the core area:
 
 | Item | Value | Run |
 |---|---|---|
 | die | 231.525 x 185.220 um | r05 |
 | die area | 42,883.06 um2 | r05 |
-| core area | 41,972.73 um2 | r05 |
-| utilization at the first placement | 46.32% (standard cells and macros over the core) | r05 |
+| core | 229.284 x 183.060 um, 41,972.73 um2 | r05 |
+| utilization at the first placement | 46.32% (standard cells and macros over the core); 45.60% in r07 on the frozen RTL | r05, r07 |
 
 ## Layout of the repository
 
@@ -98,9 +106,10 @@ only pytest and, where the Python in use lacks it, the klayout module.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,goals,mutants,coverage` beside the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make test` | the test command: model tests, the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,goals,mutants,coverage` beside the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
 | `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, fill, final report and GDS, each stage from the saved database of the one before |
+| `make eco` | timing repair on the routed block with extracted parasitics, rerouting the touched nets (not part of `make flow`, see Status) |
 | `make synth floorplan place cts route finish` | the same stages one at a time |
 | `make views` | the hand-off views, one session a mode and corner (see the integration notes) |
 | `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist and the four-state reset simulation |
