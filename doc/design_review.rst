@@ -74,14 +74,17 @@ runs are named by their plusargs (see the verification plan).
      - medium
      - Channels of 20 um. A row of four banks is about 107 um wide.
      - placement run r02 (placed picture), ``signoff run --early`` in CI
-       (taps), hold repair and routing of the channels in run r05
+       (taps), hold repair in run r05, detailed routing without violation in
+       runs r06 and r07
    * - R8
      - The grid is fed only at the die edges, and a drop check fed along every
        M7 strap would read almost nothing.
      - high
      - Supply pins at the strap ends on all four edges, ``power.sources`` at
        those points, bank rows flush with the north and south edges.
-     - sign-off ``ir`` in run r05, fed at the strap ends
+     - ``power.sources`` at the strap ends; the sign-off ``ir`` check of run
+       r05 had not ended when that run stopped, so no drop figure is recorded
+       yet
    * - R9
      - A mirrored copy cannot keep both the M5 pins and the reserved M7 tracks
        on the chip's grids.
