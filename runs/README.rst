@@ -116,8 +116,9 @@ um2 without macros.
      - see the log
      - r07_frozen_rtl.rst
 
-The checks that CI runs are recorded in r03_ci_checks.rst. The routed
-picture of run r05 is runs/paq_routed.png.
+The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
+is that of run r07 (runs/paq_routed.png, from make image on its final
+database).
 
 Hold figures before the clock tree are with ideal clocks and are not repaired
 at this stage. The placed design of round 3 is the picture in the README.

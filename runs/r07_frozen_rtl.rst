@@ -68,7 +68,12 @@ in the first pass and stopped with
 
 The ECO wrote nothing, and the finish ran on the router's own database.
 
-3 Not done in this run
+3 Layout picture
+================
+
+``runs/paq_routed.png`` is ``make image`` on this run's final database.
+
+4 Not done in this run
 ======================
 
 The finish, the views, the project's checks and the sign-off run were

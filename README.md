@@ -7,7 +7,7 @@ that every block reaches one quality target while the frame's mean offset stays
 rate neutral. The engine is one flat hard block, level `paq`, on ASAP7 with
 seven metal layers (M1 to M7) and a 1.0 GHz core clock, with twelve SRAM macros.
 
-![Routed layout of paq](runs/paq_routed.png)
+![Routed layout of paq, run r07](runs/paq_routed.png)
 
 The block is **not signed off**. The first full pass, run r05, took the full
 design from the RTL through clock trees, routing and GDS to the hand-off views
