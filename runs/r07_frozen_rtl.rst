@@ -73,9 +73,26 @@ The ECO wrote nothing, and the finish ran on the router's own database.
 
 ``runs/paq_routed.png`` is ``make image`` on this run's final database.
 
-4 Not done in this run
+4 Sign-off timing
+=================
+
+``make finish`` wrote the final database, and ``signoff run signoff/paq.toml
+-j 12 --only slack,clocks,routing,placement`` ran on it in the clone:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 50 s
+   OPEN  slack        33 of 36 items passed, 264 s
+         fail setup/func/SS: -0.006473 ns (at least 0), u_solver.lane_gen[4].u_lane.diff_2[3]$_DFF_P_/QN to u_solver.lane_gen[4].u_lane.product_high_3[28]$_DFF_P_/D; 1 of 27988 endpoints miss
+         fail hold/func/FF: -0.003872 ns (at least 0), u_similarity.rec_bank[0]$_DFF_P_/QN to u_map.bank_gen[1].u_bank.u_ram/we_in; 1 of 27967 endpoints miss
+         fail hold/shift/FF: -0.003872 ns (at least 0), the same path; 1 of 27962 endpoints miss
+
+The setup path arrives at 1.3279 ns against 1.3215 required. The covariance
+difference is met.
+
+5 Not done in this run
 ======================
 
-The finish, the views, the project's checks and the sign-off run were
-started or still to come when this record was written; their results are
-not in it.
+The views, the project's checks and a whole sign-off run (drc, lvs, ir,
+the gate-level runs and the rest) had not run on this layout when this
+record was written.

@@ -24,9 +24,9 @@ Each figure names the run that gave it (see `runs/README.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: setup -0.98 ps at one endpoint (r05); flow's extraction on the routed r07: setup WNS -8.1 ps, TNS -14.4 ps (no sign-off run yet) | r05, r07 |
+| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: setup -6.47 ps at one of 27,988 endpoints (a solver-lane product), every other endpoint met | r07 |
 | Fabric clock `hclk` | 400 MHz | met in sign-off timing | r05 |
-| Hold, every mode and corner | 0 ps or more | sign-off: -6.0 ps at one scan path at FF (r05); flow's extraction on the routed r07: -1.9 ps | r05, r07 |
+| Hold, every mode and corner | 0 ps or more | sign-off timing: -3.87 ps at one bank input at FF (func and shift), every other endpoint met | r07 |
 | Instances | about 50,000 planned, 150,000 allowed by the size check | 86,648 synthesized cells | r07 |
 | Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 |
 | Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen), 46.32% at placement (r05), 45.60% (r07) | r05, r07 |
@@ -39,7 +39,8 @@ Each figure names the run that gave it (see `runs/README.rst`).
 
 Figures from the bench come from the bench check of the sign-off on the RTL.
 Layout and timing figures of r05 come from its sign-off run and from
-`make checks`; those of r06 and r07 from the flow's logs, as described in
+`make checks`; those of r06 and r07 from the flow's logs and, for r07's
+timing, from a sign-off run of the checks placement, slack, clocks and routing, as described in
 `runs/r06_column_on_track.rst` and `runs/r07_frozen_rtl.rst`.
 
 ## Status
@@ -54,8 +55,7 @@ the project's own checks.
 
 Open (see `runs/r07_frozen_rtl.rst` and `signoff/pending`):
 
-- No sign-off run has judged a cleanly routed layout yet. Run r07 reached a clean route; its finish, views and sign-off run were not complete when this README was written.
-- Setup: the flow's extraction reads -8.1 ps on r07 (r05's sign-off timing read 6.5 ps better than the same script on r05's layout). Hold: -1.9 ps.
+- No whole sign-off run has judged a cleanly routed layout yet. On run r07's final database, `signoff run --only slack,clocks,routing,placement` gave: placement pass; slack 33 of 36 items, with setup -6.47 ps at one endpoint (func, SS) and hold -3.87 ps at one bank input (FF, both modes); the clocks and routing verdicts are in the run record if they ended before it was written. Views, the project's checks, drc, lvs and ir have not run on r07.
 - The timing ECO stage (`make eco`) is written but not part of `make flow`: its detailed route on a routed block counted about two million violations in its first pass (r06), and on r07 stopped with DRT-1231 (a pin without access point). The cause is not found.
 - Port skew: the r05 sign-off found eight offset-packer registers 74 ps after the mean; the tree's port-register balance (35 ps limit at placement parasitics) moved 45 (r06) and 36 (r07) registers, not yet judged by sign-off.
 - Timing with the top's feedthroughs on the reserved M7 tracks: -0.3 ps of setup on r05's layout at the slow corner; the fast corner has no figure.
