@@ -107,10 +107,10 @@ um2 without macros.
      - see the log
      - r06_column_on_track.rst
    * - r07
-     - detailed route, finish under way
-     - -8.1 routed, flow's extraction
-     - -14.4
-     - -1.9
+     - final database; sign-off slack, clocks, routing, placement
+     - -6.47 (sign-off timing)
+     - -6.47 (one endpoint)
+     - -3.87 (FF)
      - 0
      - 0 router violations
      - see the log

@@ -87,8 +87,16 @@ The ECO wrote nothing, and the finish ran on the router's own database.
          fail hold/func/FF: -0.003872 ns (at least 0), u_similarity.rec_bank[0]$_DFF_P_/QN to u_map.bank_gen[1].u_bank.u_ram/we_in; 1 of 27967 endpoints miss
          fail hold/shift/FF: -0.003872 ns (at least 0), the same path; 1 of 27962 endpoints miss
 
+   FAIL  clocks       16 of 17 items passed, 836 s
+         fail pending/port_skew/func/*/clk: nothing fails under the pending row paq:clocks:port_skew/func/*/clk: remove the row
+   FAIL  routing      6 of 7 items passed, 966 s
+         fail pending/*: nothing fails under the pending row paq:routing: remove the row
+   figures: die_area_um2=42883 core_area_um2=41973 cell_area_um2=13917 wire_length_um=3.8978e+05 period_ns=1 setup_slack_ns=-0.006473 hold_slack_ns=-0.003872
+
 The setup path arrives at 1.3279 ns against 1.3215 required. The covariance
-difference is met.
+difference is met. The clocks and routing checks fail only on their pending
+rows, under which nothing fails any more (port skew within the bound,
+routing clean), so both rows are removed.
 
 5 Not done in this run
 ======================

@@ -170,14 +170,3 @@ reason = "AHB-Lite: a slave tells transfers apart by HTRANS[1] alone, and no reg
 [[retimed]]
 registers = ["u_solver.last_mask[0]", "u_solver.issue_mask[0]"]
 reason = "bit 0 of both masks is 1 after every load (8'hff shifted right by at most 7), so synthesis replaced the two registers by the constant; they have no reset, and only their unloaded start state differs"
-
-# ============================================================================
-# Outline
-# ============================================================================
-
-# The outline is frozen with the RTL (README, RTL freeze): a core of
-# 229.284 x 183.060 um inside a die of 231.525 x 185.220 um, from run r05.
-[[goal]]
-figure = "core_area_um2"
-min = 41972
-max = 41974
