@@ -71,11 +71,11 @@ route: tech
 	rm -f $(FLOW_RESULTS)/5_route_pre_eco.*
 	$(ORFS) do-route
 
-# Timing ECO on the routed block (flow/scripts/eco.tcl). The router's own
-# database is kept as 5_route_pre_eco.odb, and the ECO writes 5_route.odb.
-# It is not part of make flow: on run r06 its detailed route counted
-# 2,078,130 violations in the first pass after 38 nets had been taken off,
-# and was stopped. The cause is not found yet.
+# Threshold-voltage ECO on the routed block (flow/scripts/eco.tcl): the last
+# slew, setup and hold misses are mended by swapping cells between their LVT
+# and SLVT flavours, which share footprint and pins, so that the routing
+# stays. The router's own database is kept as 5_route_pre_eco.odb, and the
+# ECO writes 5_route.odb for the finish.
 eco: tech
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "eco: no 5_route.odb, run make route first"; exit 1; }
 	test -f $(FLOW_RESULTS)/5_route_pre_eco.odb || { \
@@ -96,6 +96,7 @@ flow:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) finish
 
 .PHONY: views

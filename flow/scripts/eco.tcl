@@ -1,22 +1,45 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : timing ECO on the routed block, with extracted parasitics
+# eco.tcl : threshold-voltage ECO on the routed block, with extracted parasitics
 # ----------------------------------------------------------------------------
 
 # Run by 'make eco' between the route and the finish. It reads the routed and
 # filled database that the router left (kept as 5_route_pre_eco.odb), times
-# it with parasitics extracted at both corners, repairs the hold and setup
-# endpoints that miss by the margins, places the new and resized cells,
-# takes the wires off every net whose pins changed or moved, routes those
-# nets again, fills the rows and writes 5_route.odb for the finish.
+# it with parasitics extracted at both corners, and mends the last setup and
+# hold misses by swapping cells between their LVT and SLVT flavours. The two
+# flavours of a cell share footprint and pins, so no cell moves, no wire
+# changes and the routing stays as the router left it; only the GDS of the
+# finish is new.
+#
+#   slew:  the driver of an input pin near the slew limit becomes SLVT
+#   setup: every LVT cell on a path that misses, the capture register
+#          included, becomes SLVT
+#   hold:  on a path that misses, the SLVT cell nearest the endpoint whose
+#          setup slack can pay for it becomes LVT, one cell a path a round
+#
+# The flow's extraction read setup 1.6 ps worse and fast-corner hold 1.9 ps
+# better than sign-off on run r07, hence the margins.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5 }]
-set eco_hold_margin  [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
-set eco_spef         $::env(RESULTS_DIR)/5_4_eco.spef
+proc env_or { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Margins in the SDC's unit (ps)
+set ::eco_setup_margin [env_or ECO_SETUP_MARGIN 2]
+set ::eco_hold_margin  [env_or ECO_HOLD_MARGIN 6]
+# Setup slack that a cell keeps after it is slowed for hold
+set ::eco_hold_cost    [env_or ECO_HOLD_SETUP_RESERVE 20]
+# Slew bound for the drivers' swap, under the kit's 320 ps
+set ::eco_slew_limit   [env_or ECO_SLEW_LIMIT 300]
+set ::eco_rounds       [env_or ECO_ROUNDS 8]
+set ::eco_paths        [env_or ECO_PATHS 500]
+set eco_spef           $::env(RESULTS_DIR)/5_4_eco.spef
 
 # Each corner reads the one extraction on its own, so that the fast corner
 # is not left without annotation.
@@ -24,6 +47,13 @@ proc eco_extract { spef } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  eco_annotate $spef
+}
+
+# The extraction is read again after each round of swaps: on run r07 the
+# session's timing after replace_cell read -1,628 ps where a new session
+# with the same database and SPEF read -1.66 ps.
+proc eco_annotate { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -37,87 +67,183 @@ proc eco_report { label } {
   report_tns -min -digits 2
 }
 
-# Pins of every net and place of every instance, to find what changed
-proc eco_snapshot {} {
-  global block
-  set nets {}
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
+# The other flavour of a standard cell, or "" when the kit has none
+proc eco_twin { master from to } {
+  if { ![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" twin] } {
+    return ""
+  }
+  if { [[ord::get_db] findMaster $twin] eq "NULL" } {
+    return ""
+  }
+  if { [llength [get_lib_cells -quiet */$twin]] == 0 } {
+    return ""
+  }
+  return $twin
+}
+
+# Instances of a path's pins in path order, each once, ports left out
+proc eco_path_insts { path_end } {
+  set insts {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if { [get_property $pin is_port] || [llength $cell] == 0 } {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set inst [get_full_name $cell]
+    if { [lsearch -exact $insts $inst] < 0 } {
+      lappend insts $inst
     }
-    dict set nets [$net getName] [lsort $pins]
   }
-  set places {}
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  }
-  return [list $nets $places]
+  return $insts
 }
+
+# Worst setup slack at an instance's outputs
+proc eco_setup_slack { inst_name } {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_swap { inst_name twin } {
+  set from [get_property [get_cells $inst_name] ref_name]
+  replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$twin] 0]
+  puts "eco: $inst_name $from -> $twin"
+}
+
+proc eco_misses { kind margin } {
+  return [find_timing_paths -path_delay $kind -sort_by_slack \
+    -group_path_count $::eco_paths -endpoint_path_count 1 -slack_max $margin]
+}
+
+# ----------------------------------------------------------------------------
+# Timing before the ECO
+# ----------------------------------------------------------------------------
 
 eco_extract $eco_spef
 eco_report before
 
-lassign [eco_snapshot] nets_before places_before
-
 # ----------------------------------------------------------------------------
-# Repair
+# Slew: the drivers of input pins near the limit become SLVT
 # ----------------------------------------------------------------------------
 
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-detailed_placement
-check_placement -verbose
-
-# Nets whose pins changed, and nets of instances that moved or changed
-lassign [eco_snapshot] nets_after places_after
-set touched {}
-dict for {name pins} $nets_after {
-  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
-    dict set touched $name 1
-  }
-}
-dict for {name place} $places_after {
-  if { [dict exists $places_before $name] && [dict get $places_before $name] eq $place } {
+# Sign-off found three pins 0.3 to 1.4 ps over the kit's 320 ps at the slow
+# corner on run r07; the flow checks them against a lower bound.
+set slew_swaps 0
+set drivers {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew <= $::eco_slew_limit } {
     continue
   }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] 1
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
+  }
+}
+dict for {inst slew} $drivers {
+  set twin [eco_twin [get_property [get_cells $inst] ref_name] L SL]
+  if { $twin ne "" } {
+    puts [format "eco: %s drives a pin at %.1f ps" $inst $slew]
+    eco_swap $inst $twin
+    incr slew_swaps
+  }
+}
+eco_annotate $eco_spef
+puts "eco: [dict size $drivers] drivers of pins over $::eco_slew_limit ps, $slew_swaps cells to SLVT"
+
+# ----------------------------------------------------------------------------
+# Setup: LVT cells on missing paths become SLVT
+# ----------------------------------------------------------------------------
+
+set setup_swaps 0
+for { set round 1 } { $round <= $::eco_rounds } { incr round } {
+  # The paths are read out before any swap, since a swap drops them.
+  set misses [eco_misses max $::eco_setup_margin]
+  if { [llength $misses] == 0 } {
+    break
+  }
+  set path_count [llength $misses]
+  set candidates {}
+  foreach path_end $misses {
+    foreach inst [eco_path_insts $path_end] {
+      if { [lsearch -exact $candidates $inst] < 0 } {
+        lappend candidates $inst
+      }
     }
   }
-}
-set rewired 0
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if { $net != "NULL" && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  set swapped 0
+  foreach inst $candidates {
+    set twin [eco_twin [get_property [get_cells $inst] ref_name] L SL]
+    if { $twin ne "" } {
+      eco_swap $inst $twin
+      incr swapped
+    }
+  }
+  eco_annotate $eco_spef
+  puts "eco: setup round $round, $path_count endpoints under $::eco_setup_margin ps, $swapped cells to SLVT"
+  incr setup_swaps $swapped
+  if { $swapped == 0 } {
+    utl::warn FLW 971 "eco: setup misses left with no LVT cell on their paths"
+    break
   }
 }
-utl::info FLW 970 "eco: [dict size $touched] nets touched, $rewired wires taken off"
-global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Route, fill, time again
+# Hold: one SLVT cell a missing path becomes LVT, where setup can pay
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-if { [info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne "" } {
-  filler_placement $::env(FILL_CELLS)
+set hold_swaps 0
+for { set round 1 } { $round <= $::eco_rounds } { incr round } {
+  set misses [eco_misses min $::eco_hold_margin]
+  if { [llength $misses] == 0 } {
+    break
+  }
+  set path_count [llength $misses]
+  # Each path's cells after the launching register, nearest the endpoint
+  # first, read out before any swap
+  set paths {}
+  foreach path_end $misses {
+    lappend paths [lreverse [lrange [eco_path_insts $path_end] 1 end]]
+  }
+  set swapped 0
+  set done {}
+  foreach insts $paths {
+    foreach inst $insts {
+      if { [lsearch -exact $done $inst] >= 0 } {
+        break
+      }
+      set twin [eco_twin [get_property [get_cells $inst] ref_name] SL L]
+      if { $twin eq "" } {
+        continue
+      }
+      set setup_slack [eco_setup_slack $inst]
+      if { $setup_slack eq "" || $setup_slack < $::eco_setup_margin + $::eco_hold_cost } {
+        continue
+      }
+      eco_swap $inst $twin
+      lappend done $inst
+      incr swapped
+      break
+    }
+  }
+  eco_annotate $eco_spef
+  puts "eco: hold round $round, $path_count endpoints under $::eco_hold_margin ps, $swapped cells to LVT"
+  incr hold_swaps $swapped
+  if { $swapped == 0 } {
+    utl::warn FLW 972 "eco: hold misses left with no SLVT cell that setup can pay for"
+    break
+  }
 }
-check_placement
-global_connect
 
-eco_extract $eco_spef
+utl::info FLW 970 "eco: $slew_swaps cells to SLVT for slew, $setup_swaps cells to SLVT for setup, $hold_swaps cells to LVT for hold"
 eco_report after
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

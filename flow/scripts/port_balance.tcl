@@ -25,6 +25,44 @@ proc paq_port_registers {} {
   return $names
 }
 
+# The gate a clock net hangs from: the first cell above it that is not a
+# buffer or an inverter (a clock gate), or the port, with the number of
+# inverters on the way. A register may only change to a leaf net of the same
+# root, since another root would change its enable: run r07's move of 36
+# port registers across gates failed sign-off's equivalence check.
+proc paq_clock_root { net } {
+  set inverted 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      set bterms [$net getBTerms]
+      if { [llength $bterms] == 1 } {
+        return "port [[lindex $bterms 0] getName] $inverted"
+      }
+      return "net [$net getName] $inverted"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|HB|INV)} $master] } {
+      return "inst [$inst getName] $inverted"
+    }
+    if { [string match INV* $master] } {
+      set inverted [expr { 1 - $inverted }]
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "" || $input == "NULL" } {
+      return "inst [$inst getName] $inverted"
+    }
+    set net $input
+  }
+  utl::error FLW 946 "cts_post: no clock root found above [$net getName]"
+}
+
 proc paq_balance_ports { limit_ps target_ps net_moves } {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -64,7 +102,7 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
       set driver [$net getFirstOutput]
       if { $off <= $target_ps && $driver != "NULL" } {
         lassign [[$driver getInst] getLocation] dx dy
-        lappend on_time [list $net $dx $dy]
+        lappend on_time [list $net $dx $dy [paq_clock_root $net]]
       }
     }
     set late 0
@@ -84,9 +122,13 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
       set iterm [sta::sta_to_db_pin $pin]
       set inst  [$iterm getInst]
       lassign [$inst getLocation] rx ry
+      set root [paq_clock_root [$iterm getNet]]
       set best ""
       foreach entry $on_time {
-        lassign $entry net dx dy
+        lassign $entry net dx dy net_root
+        if { $net_root ne $root } {
+          continue
+        }
         if { [info exists moves([$net getName])] && $moves([$net getName]) >= $net_moves } {
           continue
         }
@@ -97,7 +139,7 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
         }
       }
       if { $best eq "" } {
-        utl::warn FLW 947 "cts_post: no on-time leaf net left for $inst_name"
+        utl::warn FLW 947 "cts_post: no on-time leaf net under $root left for $inst_name"
         continue
       }
       set from [[$iterm getNet] getName]
