@@ -556,7 +556,12 @@ their clock's mean arrival at every corner, and the clock-pin slew must be
 at most 60 ps at the typical corner. After the macro buffers, each port
 register more than 35 ps from the mean at either corner, with placement
 parasitics, moves to the nearest leaf net whose registers arrive within
-10 ps of the mean, at most three registers to a net. The constraints are then
+10 ps of the mean, at most three registers to a net. The new net must hang
+from the same clock root as the old one (the first cell above the leaf that
+is not a buffer or inverter, that is the same clock gate, or the clock port),
+since a move across gates changes the register's enable: run r07 moved 36
+solver registers across gates, and sign-off's equivalence check and gate-level
+simulation failed on them. The constraints are then
 read again, so that the port budgets count from the registers' mean clock
 arrival with the built tree.
 
@@ -576,3 +581,21 @@ The late end of clk is a branch of the free registers between the map bank
 rows (up to 572.8 ps at the slow corner), and six of the eight map banks are
 clocked from it (up to 620.6 ps). Timing repair covers the skew with hold buffers on the bank
 inputs, and the branch is to be rebalanced in closure.
+
+9.5 Timing ECO
+--------------
+
+The last slew, setup and hold misses after detailed routing are mended on the
+routed database by swapping cells between their LVT and SLVT flavours, which
+share footprint and pin shapes in the kit, so that no cell moves and no wire
+changes. The stage times the block with the flow's own extraction read at
+both corners. The driver of each input pin over 300 ps of slew becomes SLVT
+(the kit's limit is 320 ps); every LVT cell on a path under 2 ps of setup
+slack becomes SLVT, the capture register included; on a path under 6 ps of
+hold slack the SLVT cell nearest the endpoint that keeps 22 ps of setup slack
+becomes LVT, one cell a path a round. The margins cover the difference
+between the flow's extraction and sign-off's: on run r07 the flow read setup
+1.6 ps worse and fast-corner hold 1.9 ps better than sign-off. Placement-based
+repair with a new detailed route was tried first and dropped: on runs r06 and
+r07 the router routed every net again over the existing wires, and counted
+about two million violations in its first pass.

@@ -56,7 +56,7 @@ the project's own checks.
 Open (see `runs/r07_frozen_rtl.rst` and `signoff/pending`):
 
 - No whole sign-off run has judged a cleanly routed layout yet. On run r07's final database, `signoff run --only slack,clocks,routing,placement` gave: placement pass; slack 33 of 36 items, with setup -6.47 ps at one endpoint (func, SS) and hold -3.87 ps at one bank input (FF, both modes); clocks and routing pass but for their stale pending rows (no port register over the bound, no routing miss), and those rows are removed. Views, the project's checks, drc, lvs and ir have not run on r07.
-- The timing ECO stage (`make eco`) is written but not part of `make flow`: its detailed route on a routed block counted about two million violations in its first pass (r06), and on r07 stopped with DRT-1231 (a pin without access point). The cause is not found.
+- The timing ECO stage (`make eco`, part of `make flow` since run r08) swaps cells between their LVT and SLVT flavours on the routed database, so that no wire changes. Placement-based repair with a new detailed route was dropped: on r06 and r07 the router routed every net again over the existing wires (about two million violations in its first pass). On r07 the swap ECO took the flow's worst setup from -8.10 to -1.66 ps, and setup then rests on one solver-lane product path whose cells are all SLVT.
 - Port skew, closed on r07: the r05 sign-off found eight offset-packer registers 74 ps after the mean; the tree's port-register balance (35 ps limit at placement parasitics) moved 36 registers in r07, and sign-off's clocks check finds none over the bound.
 - Timing with the top's feedthroughs on the reserved M7 tracks: -0.3 ps of setup on r05's layout at the slow corner; the fast corner has no figure.
 
@@ -112,7 +112,7 @@ only pytest and, where the Python in use lacks it, the klayout module.
 | `make test` | the test command: model tests, the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,goals,mutants,coverage` beside the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
 | `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, fill, final report and GDS, each stage from the saved database of the one before |
-| `make eco` | timing repair on the routed block with extracted parasitics, rerouting the touched nets (not part of `make flow`, see Status) |
+| `make eco` | threshold-voltage swaps on the routed block for the last slew, setup and hold misses, with the flow's extraction at both corners; no cell moves and no wire changes (part of `make flow`) |
 | `make synth floorplan place cts route finish` | the same stages one at a time |
 | `make views` | the hand-off views, one session a mode and corner (see the integration notes) |
 | `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist and the four-state reset simulation |
