@@ -13,6 +13,9 @@
 #   slew:  the driver of an input pin near the slew limit becomes SLVT
 #   setup: every LVT cell on a path that misses, the capture register
 #          included, becomes SLVT
+#   leaf:  where a missing path has no LVT cell left, the leaf clock buffer
+#          of its launching register becomes SLVT or that of its capturing
+#          register LVT, kept only if setup gains and hold holds
 #   hold:  on a path that misses, the SLVT cell nearest the endpoint whose
 #          setup slack can pay for it becomes LVT, one cell a path a round
 #
@@ -194,6 +197,94 @@ for { set round 1 } { $round <= $::eco_rounds } { incr round } {
 }
 
 # ----------------------------------------------------------------------------
+# Setup, where every data cell is SLVT: the leaf clock buffers
+# ----------------------------------------------------------------------------
+
+# The leaf buffer of the launching register becomes SLVT, so that it
+# launches earlier, or that of the capturing register LVT, so that it
+# captures later. Each trial also moves the other registers of that leaf, so
+# it is kept only if the worst setup slack rises and the worst hold slack
+# stays at or above the lower of its old value and the hold margin.
+
+proc eco_worst { kind } {
+  set paths [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The cell that drives a register's clock pin
+proc eco_leaf_buffer { pin } {
+  set cell [get_cells -quiet -of_objects $pin]
+  if { [llength $cell] == 0 } {
+    return ""
+  }
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if { [llength $clock_pin] == 0 } {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+set leaf_swaps 0
+set tried {}
+for { set trial 1 } { $trial <= $::eco_rounds } { incr trial } {
+  set misses [eco_misses max $::eco_setup_margin]
+  if { [llength $misses] == 0 } {
+    break
+  }
+  set path_end [lindex $misses 0]
+  set candidates {}
+  set launch [eco_leaf_buffer [get_property $path_end startpoint]]
+  if { $launch ne "" } {
+    lappend candidates [list $launch L SL]
+  }
+  set capture [eco_leaf_buffer [get_property $path_end endpoint]]
+  if { $capture ne "" } {
+    lappend candidates [list $capture SL L]
+  }
+  set setup_before [eco_worst max]
+  set hold_before  [eco_worst min]
+  set hold_floor   [expr { min($hold_before, $::eco_hold_margin) }]
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate inst from to
+    if { [lsearch -exact $tried $inst] >= 0 } {
+      continue
+    }
+    lappend tried $inst
+    set master [get_property [get_cells $inst] ref_name]
+    set twin [eco_twin $master $from $to]
+    if { $twin eq "" } {
+      continue
+    }
+    eco_swap $inst $twin
+    eco_annotate $eco_spef
+    set setup_after [eco_worst max]
+    set hold_after  [eco_worst min]
+    if { $setup_after > $setup_before && $hold_after >= $hold_floor } {
+      puts [format "eco: leaf %s kept, setup %.2f to %.2f ps, hold %.2f to %.2f ps" \
+        $inst $setup_before $setup_after $hold_before $hold_after]
+      incr leaf_swaps
+      set kept 1
+      break
+    }
+    puts [format "eco: leaf %s undone, setup %.2f to %.2f ps, hold %.2f to %.2f ps" \
+      $inst $setup_before $setup_after $hold_before $hold_after]
+    eco_swap $inst $master
+    eco_annotate $eco_spef
+  }
+  if { !$kept } {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Hold: one SLVT cell a missing path becomes LVT, where setup can pay
 # ----------------------------------------------------------------------------
 
@@ -240,7 +331,7 @@ for { set round 1 } { $round <= $::eco_rounds } { incr round } {
   }
 }
 
-utl::info FLW 970 "eco: $slew_swaps cells to SLVT for slew, $setup_swaps cells to SLVT for setup, $hold_swaps cells to LVT for hold"
+utl::info FLW 970 "eco: $slew_swaps cells to SLVT for slew, $setup_swaps cells to SLVT for setup, $leaf_swaps leaf clock buffers swapped, $hold_swaps cells to LVT for hold"
 eco_report after
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
