@@ -593,7 +593,13 @@ both corners. The driver of each input pin over 300 ps of slew becomes SLVT
 (the kit's limit is 320 ps); every LVT cell on a path under 2 ps of setup
 slack becomes SLVT, the capture register included; on a path under 6 ps of
 hold slack the SLVT cell nearest the endpoint that keeps 22 ps of setup slack
-becomes LVT, one cell a path a round. The margins cover the difference
+becomes LVT, one cell a path a round. Where a path under the setup margin
+has no LVT cell left, the leaf clock buffer of its launching register becomes
+SLVT (an earlier launch) or that of its capturing register LVT (a later
+capture); each such swap moves every register of the leaf, so the block is
+timed again and the swap is kept only if the worst setup slack rises and the
+worst hold slack stays at or above the lower of its old value and the hold
+margin. The margins cover the difference
 between the flow's extraction and sign-off's: on run r07 the flow read setup
 1.6 ps worse and fast-corner hold 1.9 ps better than sign-off. Placement-based
 repair with a new detailed route was tried first and dropped: on runs r06 and
