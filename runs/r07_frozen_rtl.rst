@@ -179,3 +179,53 @@ log:
 The bank input's hold miss is mended (the OR4 and inverter in front of
 ``we_in`` became LVT). Setup rests on one path, ``slope_2[19]`` to
 ``product_high_3[28]`` in solver lane 4, whose cells are now all SLVT.
+
+With the leaf-buffer trials added (commit "ECO: leaf clock buffers swapped
+where a missing path has no LVT cell left"), the stage ran again on the
+router's database:
+
+.. code-block:: text
+
+   eco: leaf clkbuf_leaf_199_u_solver.lane_clk kept, setup -1.66 to -0.31 ps, hold -1.93 to -1.93 ps
+   eco: leaf clkbuf_leaf_195_u_solver.lane_clk kept, setup -0.31 to 0.52 ps, hold -1.93 to -1.93 ps
+   eco: leaf clkbuf_leaf_200_u_solver.lane_clk kept, setup 0.52 to 0.81 ps, hold -1.93 to -1.93 ps
+   eco: leaf clkbuf_leaf_196_u_solver.lane_clk kept, setup 0.81 to 2.18 ps, hold -1.93 to -1.93 ps
+   [INFO FLW-0970] eco: 3 cells to SLVT for slew, 20 cells to SLVT for setup, 4 leaf clock buffers swapped, 2 cells to LVT for hold
+   eco: after    worst slack max 2.18  min 2.70  tns max 0.00
+
+``make finish`` and ``signoff run signoff/paq.toml -j 4 --only
+slack,electrical,clocks`` on that database (19 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 332 s
+   FAIL  slack        36 of 39 items passed, 333 s
+         fail pending/setup/func/SS: nothing fails under the pending row paq:slack:setup/func/SS: remove the row
+         fail pending/hold/func/FF: nothing fails under the pending row paq:slack:hold/func/FF: remove the row
+         fail pending/hold/shift/FF: nothing fails under the pending row paq:slack:hold/shift/FF: remove the row
+   PASS  clocks       16 of 16 items passed, 958 s
+   figures: period_ns=1 setup_slack_ns=0.005055 hold_slack_ns=0.001548
+
+Every timing item passes: setup +5.1 ps, hold +1.5 ps, no slew miss, port
+skew and clock slew within their bounds. The three slack rows go. This
+database still has the port-balance fault, so equiv and the gate-level runs
+were not run on it.
+
+7 Timing with feedthroughs on the reserved M7 tracks
+====================================================
+
+``make feedthrough-timing`` on this run's final database (before the ECO),
+from ``feedthrough_timing_slow.rpt`` and ``feedthrough_timing_fast.rpt``:
+
+.. code-block:: text
+
+   corner slow: 17 signal nets on M7, all next to a reserved track, 202.0 um of M7 beside one
+   case      setup WNS    setup TNS   hold WNS     hold TNS      near pF    signal pF
+   base           -8.1        -14.4       14.1          0.0        0.153       60.655
+   feed           -8.2        -15.3       14.4          0.0        0.171       60.814
+   corner fast
+   base          188.0          0.0       -1.9         -1.9        0.153       60.655
+   feed          187.0          0.0       -1.1         -1.1        0.171       60.814
+
+A wire on every reserved track costs 0.1 ps of setup at the slow corner and
+1.0 ps of setup at the fast one, and moves hold by +0.3 and +0.8 ps.
