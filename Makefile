@@ -74,14 +74,18 @@ route: tech
 # Threshold-voltage ECO on the routed block (flow/scripts/eco.tcl): the last
 # slew, setup and hold misses are mended by swapping cells between their LVT
 # and SLVT flavours, which share footprint and pins, so that the routing
-# stays. The router's own database is kept as 5_route_pre_eco.odb, and the
-# ECO writes 5_route.odb for the finish.
+# stays. The router's own database is kept as 5_route_pre_eco.odb; eco.tcl
+# lists the swaps, and eco_apply.tcl makes them on that database and writes
+# 5_route.odb for the finish, since the ECO session's extraction rewrites
+# the wires it holds.
 eco: tech
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "eco: no 5_route.odb, run make route first"; exit 1; }
 	test -f $(FLOW_RESULTS)/5_route_pre_eco.odb || { \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_pre_eco.sdc; }
+	rm -f $(FLOW_RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 
 finish: tech
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "finish: no 5_route.odb, run make route first"; exit 1; }

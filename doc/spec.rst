@@ -599,7 +599,13 @@ SLVT (an earlier launch) or that of its capturing register LVT (a later
 capture); each such swap moves every register of the leaf, so the block is
 timed again and the swap is kept only if the worst setup slack rises and the
 worst hold slack stays at or above the lower of its old value and the hold
-margin. The margins cover the difference
+margin. Where a macro input still misses hold, the macro's own clock buffer
+becomes SLVT, so that the macro is clocked earlier, kept only if that input
+gains, the worst hold slack does not fall and setup holds. The stage's
+session only chooses the swaps: its extraction rewrites the routed wires in
+the database it holds (on run r08 the router's patch rectangles were lost,
+and sign-off's lvs found 12 wire ends missing from the GDS), so a second
+session makes the listed swaps on the router's own database. The margins cover the difference
 between the flow's extraction and sign-off's: on run r07 the flow read setup
 1.6 ps worse and fast-corner hold 1.9 ps better than sign-off. Placement-based
 repair with a new detailed route was tried first and dropped: on runs r06 and

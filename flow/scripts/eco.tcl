@@ -4,8 +4,9 @@
 
 # Run by 'make eco' between the route and the finish. It reads the routed and
 # filled database that the router left (kept as 5_route_pre_eco.odb), times
-# it with parasitics extracted at both corners, and mends the last setup and
-# hold misses by swapping cells between their LVT and SLVT flavours. The two
+# it with parasitics extracted at both corners, and chooses swaps of cells
+# between their LVT and SLVT flavours for the last slew, setup and hold
+# misses; eco_apply.tcl then makes them on the router's database. The two
 # flavours of a cell share footprint and pins, so no cell moves, no wire
 # changes and the routing stays as the router left it; only the GDS of the
 # finish is new.
@@ -18,6 +19,9 @@
 #          register LVT, kept only if setup gains and hold holds
 #   hold:  on a path that misses, the SLVT cell nearest the endpoint whose
 #          setup slack can pay for it becomes LVT, one cell a path a round
+#   macro: where a macro input still misses hold, the macro's own clock
+#          buffer becomes SLVT, kept only if that input gains, hold elsewhere
+#          does not fall and setup holds
 #
 # The flow's extraction read setup 1.6 ps worse and fast-corner hold 1.9 ps
 # better than sign-off on run r07, hence the margins.
@@ -113,8 +117,16 @@ proc eco_setup_slack { inst_name } {
   return $worst
 }
 
+# First and last master of every swapped instance, for eco_apply.tcl
+set ::eco_first {}
+set ::eco_last  {}
+
 proc eco_swap { inst_name twin } {
   set from [get_property [get_cells $inst_name] ref_name]
+  if { ![dict exists $::eco_first $inst_name] } {
+    dict set ::eco_first $inst_name $from
+  }
+  dict set ::eco_last $inst_name $twin
   replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$twin] 0]
   puts "eco: $inst_name $from -> $twin"
 }
@@ -331,10 +343,98 @@ for { set round 1 } { $round <= $::eco_rounds } { incr round } {
   }
 }
 
-utl::info FLW 970 "eco: $slew_swaps cells to SLVT for slew, $setup_swaps cells to SLVT for setup, $leaf_swaps leaf clock buffers swapped, $hold_swaps cells to LVT for hold"
+# ----------------------------------------------------------------------------
+# Hold at a macro input: the macro's own clock buffer
+# ----------------------------------------------------------------------------
+
+# Each macro has a clock buffer of its own (cts_post.tcl). Where a macro
+# input misses hold and no data cell can be slowed, that buffer becomes
+# SLVT, so that the macro is clocked earlier. The swap is kept only if the
+# input's hold slack rises, the worst hold slack does not fall, and the
+# worst setup slack stays at or above the lower of its old value and the
+# setup margin.
+
+proc eco_endpoint_hold { pin } {
+  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set macro_swaps 0
+set tried_macros {}
+for { set trial 1 } { $trial <= $::eco_rounds } { incr trial } {
+  set target ""
+  foreach path_end [eco_misses min $::eco_hold_margin] {
+    set pin  [get_property $path_end endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if { [llength $cell] == 0 } {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/clk]
+    if { [llength $clock_pin] == 0 } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set buffer [get_full_name [get_cells -of_objects $driver]]
+    if { [lsearch -exact $tried_macros $buffer] >= 0 } {
+      continue
+    }
+    set target [list $buffer [get_full_name $pin]]
+    break
+  }
+  if { $target eq "" } {
+    break
+  }
+  lassign $target buffer pin_name
+  lappend tried_macros $buffer
+  set master [get_property [get_cells $buffer] ref_name]
+  set twin [eco_twin $master L SL]
+  if { $twin eq "" } {
+    continue
+  }
+  set pin          [get_pins $pin_name]
+  set input_before [eco_endpoint_hold $pin]
+  set hold_before  [eco_worst min]
+  set setup_before [eco_worst max]
+  set setup_floor  [expr { min($setup_before, $::eco_setup_margin) }]
+  eco_swap $buffer $twin
+  eco_annotate $eco_spef
+  set input_after [eco_endpoint_hold $pin]
+  set hold_after  [eco_worst min]
+  set setup_after [eco_worst max]
+  set line [format "%s for %s, input hold %.2f to %.2f ps, worst hold %.2f to %.2f ps, setup %.2f to %.2f ps" \
+    $buffer $pin_name $input_before $input_after $hold_before $hold_after $setup_before $setup_after]
+  if { $input_after > $input_before && $hold_after >= $hold_before && $setup_after >= $setup_floor } {
+    puts "eco: macro clock $line kept"
+    incr macro_swaps
+    continue
+  }
+  puts "eco: macro clock $line undone"
+  eco_swap $buffer $master
+  eco_annotate $eco_spef
+}
+
+utl::info FLW 970 "eco: $slew_swaps cells to SLVT for slew, $setup_swaps cells to SLVT for setup, $leaf_swaps leaf clock buffers swapped, $hold_swaps cells to LVT for hold, $macro_swaps macro clock buffers to SLVT"
 eco_report after
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# The swaps go to a list that eco_apply.tcl applies to the router's own
+# database: extraction has rewritten this session's wires.
+set channel [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+puts $channel "# instance first-master last-master, written by eco.tcl"
+set listed 0
+dict for {inst_name first} $::eco_first {
+  set last [dict get $::eco_last $inst_name]
+  if { $last ne $first } {
+    puts $channel [list $inst_name $first $last]
+    incr listed
+  }
+}
+close $channel
+utl::info FLW 973 "eco: $listed instances in 5_4_eco_swaps.txt"
