@@ -75,7 +75,7 @@ runs are named by their plusargs (see the verification plan).
      - Channels of 20 um. A row of four banks is about 107 um wide.
      - placement run r02 (placed picture), ``signoff run --early`` in CI
        (taps), hold repair in run r05, detailed routing without violation in
-       runs r06 and r07
+       runs r06, r07 and r08
    * - R8
      - The grid is fed only at the die edges, and a drop check fed along every
        M7 strap would read almost nothing.
@@ -83,8 +83,9 @@ runs are named by their plusargs (see the verification plan).
      - Supply pins at the strap ends on all four edges, ``power.sources`` at
        those points, bank rows flush with the north and south edges.
      - ``power.sources`` at the strap ends; the sign-off ``ir`` check of run
-       r05 had not ended when that run stopped, so no drop figure is recorded
-       yet
+       r08 fed at those 954 (VDD) and 956 (VSS) points reads 5.03% and 5.09%
+       at the accumulator macros, over the 3% limit, so the finding's fix is
+       not yet enough (listed in the pending rows)
    * - R9
      - A mirrored copy cannot keep both the M5 pins and the reserved M7 tracks
        on the chip's grids.
@@ -92,7 +93,7 @@ runs are named by their plusargs (see the verification plan).
      - Both engines are placed unmirrored (R0). The integration notes give the
        origin grid.
      - integration notes, ``make check-layers`` on the routed DEF, the GDS
-       and the LEF abstract (run r05)
+       and the LEF abstract (runs r05, r07 and r08)
    * - R10
      - The locked cell count was read as a ceiling of 75,000.
      - none

@@ -115,9 +115,36 @@ um2 without macros.
      - 0 router violations
      - see the log
      - r07_frozen_rtl.rst
+   * - r07 with the ECO (copy of its route)
+     - final database; sign-off slack, electrical, clocks
+     - +5.1 (sign-off timing)
+     - 0
+     - +1.5 (FF)
+     - 0
+     - not judged
+     - see the log
+     - r07_frozen_rtl.rst
+   * - r08 make signoff, clean checkout
+     - GDS, views, checks and the whole sign-off
+     - +1.7 (sign-off timing)
+     - 0
+     - -5.63 (FF, sign-off)
+     - 0
+     - 0 router violations; drc and lvs misses from the ECO's wires
+     - 13,973 routed
+     - r08_clean_checkout.rst
+   * - r08 with the current ECO (copy of its route)
+     - final database; sign-off slack, electrical, lvs
+     - +1.7 (sign-off timing)
+     - 0
+     - -0.54 (FF, sign-off)
+     - 0
+     - see the record
+     - see the log
+     - r08_clean_checkout.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
-is that of run r07 (runs/paq_routed.png, from make image on its final
+is that of run r08 (runs/paq_routed.png, from make image on its final
 database).
 
 Hold figures before the clock tree are with ideal clocks and are not repaired

@@ -7,16 +7,18 @@ that every block reaches one quality target while the frame's mean offset stays
 rate neutral. The engine is one flat hard block, level `paq`, on ASAP7 with
 seven metal layers (M1 to M7) and a 1.0 GHz core clock, with twelve SRAM macros.
 
-![Routed layout of paq, run r07](runs/paq_routed.png)
+![Routed layout of paq, run r08](runs/paq_routed.png)
 
 The block is **not signed off**. The first full pass, run r05, took the full
 design from the RTL through clock trees, routing and GDS to the hand-off views
 and a whole sign-off run in both modes (`func` and `shift`) at every corner.
 Runs r06 and r07 then routed the block without a single router violation,
 after the accumulator column was put on the M4 track grid; r07 is the first
-run on the frozen RTL. Every item that fails in sign-off stands in
-`signoff/pending` with its figure and cause. The block is one flat level, so
-its sign-off timing is flat timing.
+run on the frozen RTL. Run r08 is `make signoff` from a clean checkout: the
+flow, the views, the project's checks (all pass) and the whole sign-off run
+(`SIGNOFF FAIL`, with the misses below). Every item that fails in sign-off
+stands in `signoff/pending` with its figure and cause. The block is one flat
+level, so its sign-off timing is flat timing.
 
 ## Targets and results
 
@@ -24,24 +26,26 @@ Each figure names the run that gave it (see `runs/README.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: setup -6.47 ps at one of 27,988 endpoints (a solver-lane product), every other endpoint met | r07 |
+| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: setup met, worst +1.7 ps, in both modes at every corner | r08 |
 | Fabric clock `hclk` | 400 MHz | met in sign-off timing | r05 |
-| Hold, every mode and corner | 0 ps or more | sign-off timing: -3.87 ps at one bank input at FF (func and shift), every other endpoint met | r07 |
-| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,648 synthesized cells | r07 |
+| Hold, every mode and corner | 0 ps or more | sign-off timing: -5.63 ps at three inputs of map bank 2 at FF (func and shift), every other endpoint met; -0.54 ps at one with the ECO's macro clock phase on a copy of the route | r08 |
+| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,648 synthesized cells; 103,573 cells in the final layout | r08 |
 | Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 |
 | Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen), 46.32% at placement (r05), 45.60% (r07) | r05, r07 |
-| Layers | M1 to M7, reserved M7 tracks free | routed DEF and GDS clean on every reserved track and above M7 | r05, `make checks` |
-| Vt | SLVT at most 32% of instances | 10.6% of the routed instances | r05, `make checks` |
-| Routing | no violation | 0 router violations and 0 antenna violations after 8 passes; sign-off routing check passes | r06, r07 |
+| Layers | M1 to M7, reserved M7 tracks free | routed DEF, GDS and abstract clean on every reserved track and above M7 | r08, `make checks` |
+| Vt | SLVT at most 32% of instances | 10.2% of the routed instances | r08, `make checks` |
+| Routing | no violation | 0 router violations and 0 antenna violations after 8 passes; sign-off routing check passes | r06, r07, r08 |
+| Supply drop | at most 3% (locked limit), fed at the die-edge strap ends | 5.03% on VDD, 5.09% on VSS at the accumulator macros | r08 |
+| Clock-pin slew and port skew | at most 60 ps at TT; port registers within 50 ps of the mean | 30 clock pins up to 141.4 ps and one port register 62.0 ps late, on one leaf net of the solver's gated clock | r08 |
 | Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | bench `test=workload` |
 | Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | bench `test=workload` |
 | Sustained frame | ingest plus at most 3,500 | ingest plus 1 | bench `test=workload` |
 
 Figures from the bench come from the bench check of the sign-off on the RTL.
-Layout and timing figures of r05 come from its sign-off run and from
-`make checks`; those of r06 and r07 from the flow's logs and, for r07's
-timing, from a sign-off run of the checks placement, slack, clocks and routing, as described in
-`runs/r06_column_on_track.rst` and `runs/r07_frozen_rtl.rst`.
+Layout and timing figures of r05 and r08 come from their sign-off runs and
+from `make checks`; those of r06 and r07 from the flow's logs and from the
+sign-off runs described in `runs/r06_column_on_track.rst` and
+`runs/r07_frozen_rtl.rst`; r08's in `runs/r08_clean_checkout.rst`.
 
 ## Status
 
@@ -53,12 +57,14 @@ technology set-up, the floorplan, scan insertion in eight chains, the clock
 trees, global and detailed routing without violation, the hand-off views and
 the project's own checks.
 
-Open (see `runs/r07_frozen_rtl.rst` and `signoff/pending`):
+Open (see `runs/r08_clean_checkout.rst` and `signoff/pending`):
 
-- No whole sign-off run has judged a cleanly routed layout yet. On run r07's final database, `signoff run --only slack,clocks,routing,placement` gave: placement pass; slack 33 of 36 items, with setup -6.47 ps at one endpoint (func, SS) and hold -3.87 ps at one bank input (FF, both modes); clocks and routing pass but for their stale pending rows (no port register over the bound, no routing miss), and those rows are removed. Views, the project's checks, drc, lvs and ir have not run on r07.
-- The timing ECO stage (`make eco`, part of `make flow` since run r08) swaps cells between their LVT and SLVT flavours on the routed database, so that no wire changes. Placement-based repair with a new detailed route was dropped: on r06 and r07 the router routed every net again over the existing wires (about two million violations in its first pass). On r07 the swap ECO took the flow's worst setup from -8.10 to -1.66 ps, and setup then rests on one solver-lane product path whose cells are all SLVT.
-- Port skew, closed on r07: the r05 sign-off found eight offset-packer registers 74 ps after the mean; the tree's port-register balance (35 ps limit at placement parasitics) moved 36 registers in r07, and sign-off's clocks check finds none over the bound.
-- Timing with the top's feedthroughs on the reserved M7 tracks: -0.3 ps of setup on r05's layout at the slow corner; the fast corner has no figure.
+- Run r08, `make signoff` from a clean checkout, gave `SIGNOFF FAIL` with these misses, each in `signoff/pending`: hold -5.63 ps at three inputs of map bank 2 (FF, both modes); 18 pins of one 84-load net up to 331.6 ps of slew at FF (limit 320); one port register 62.0 ps after the clk mean and 30 clock pins up to 141.4 ps of slew at TT on the leaf net that the port balance loaded; supply drop 5.03% and 5.09% (limit 3%) at the accumulator macros; and lvs, drc and routing misses (12 wire ends missing from the GDS, 24,571 V1 enclosure markers, 31,429 M2 minimum-area markers and corner spacing markers) that came from the ECO stage writing its own session's database, whose extraction had rewritten the router's wires.
+- Since r08, the ECO stage only lists its swaps, and `flow/scripts/eco_apply.tcl` makes them on the router's own database; a macro clock phase mends most of the bank hold (-0.54 ps on a copy of r08's route). Neither has had a whole `make signoff` run yet.
+- The timing ECO stage (`make eco`, part of `make flow`) swaps cells between their LVT and SLVT flavours on the routed database, so that no wire changes. Placement-based repair with a new detailed route was dropped: on r06 and r07 the router routed every net again over the existing wires (about two million violations in its first pass).
+- Equivalence, the RTL comparison, the gate-level runs and power pass on r08; on r07 they failed because the tree's port balance had moved 36 solver registers across clock gates, which is fixed.
+- Timing with the top's feedthroughs on the reserved M7 tracks: 0.4 ps of setup at the slow corner and 0.3 ps of hold at the fast one on r08's layout, with no slack left to cover them (see `signoff/pending`).
+- On a copy of r08's route with the current ECO, sign-off's lvs and routing pass and hold is -0.54 ps; drc was not run on it.
 
 ## RTL freeze
 
@@ -111,9 +117,9 @@ only pytest and, where the Python in use lacks it, the klayout module.
 |---|---|
 | `make test` | the test command: model tests, the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,goals,mutants,coverage` beside the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
 | `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make flow` | synthesis, floorplan, placement, clock trees, routing, fill, final report and GDS, each stage from the saved database of the one before |
+| `make flow` | synthesis, floorplan, placement, clock trees, routing, the threshold-voltage ECO, fill, final report and GDS, each stage from the saved database of the one before |
 | `make eco` | threshold-voltage swaps on the routed block for the last slew, setup and hold misses, with the flow's extraction at both corners; no cell moves and no wire changes (part of `make flow`) |
-| `make synth floorplan place cts route finish` | the same stages one at a time |
+| `make synth floorplan place cts route eco finish` | the same stages one at a time |
 | `make views` | the hand-off views, one session a mode and corner (see the integration notes) |
 | `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist and the four-state reset simulation |
 | `make feedthrough-timing` | setup and hold with a wire on every reserved M7 track, against the same layout without them |
