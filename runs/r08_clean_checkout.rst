@@ -185,6 +185,18 @@ constrained, sdc, power (85.8 mW), gatesim, mutants, rtl and goals. The run
 wrote runs/signoff.csv (--record). The port-balance fault of run
 r07 is gone: equiv, the gate-level runs, power and rtl pass.
 
+Worst paths in sign-off timing (func; from timing/func/SS/setup.rpt and
+timing/func/FF/hold.rpt of the run, slack in ns):
+
+.. code-block:: text
+
+   setup SS  0.0017  u_solver.lane_gen[4].u_lane.slope_2[17] -> u_solver.lane_gen[4].u_lane.product_high_3[28]
+   setup SS  0.0052  u_solver.lane_gen[1].u_lane.slope_2[17] -> u_solver.lane_gen[1].u_lane.product_high_3[27]
+   setup SS  0.0054  u_solver.lane_gen[6].u_lane.slope_2[2]  -> u_solver.lane_gen[6].u_lane.product_low_3[29]
+   hold FF  -0.0056  u_similarity.rec_addr[7] -> u_map.bank_gen[2].u_bank.u_ram (addr_in[7])
+   hold FF  -0.0013  u_similarity.rec_bank[0] -> u_map.bank_gen[1].u_bank.u_ram
+   hold FF  -0.0004  u_similarity.rec_bank[2] -> u_map.bank_gen[2].u_bank.u_ram
+
 5 Misses and their causes
 =========================
 
