@@ -129,6 +129,21 @@ image: flow-home
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(IMAGE_PNG) IMAGE_WIDTH=900 \
 	    openroad -gui -no_splash flow/scripts/layout_image.tcl
 
+.PHONY: ir-drop
+
+# The flow's static drop analysis at the typical corner, fed at the supply
+# pins as sign-off feeds it. IR_ACTIVITY is the global toggle rate.
+IR_ODB      ?= $(FLOW_RESULTS)/3_place.odb
+IR_DIR      ?= $(FLOW_REPORTS)/ir
+IR_ACTIVITY ?= 0.1
+
+ir-drop: flow-home
+	@test -f $(IR_ODB) || { echo "ir-drop: no $(IR_ODB)"; exit 1; }
+	mkdir -p $(IR_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_drop.tcl CORNERS=typical \
+	  IR_ODB=$(abspath $(IR_ODB)) IR_DIR=$(abspath $(IR_DIR)) IR_ACTIVITY=$(IR_ACTIVITY) \
+	  RUN_LOG_NAME_STEM=ir_drop
+
 .PHONY: feedthrough-timing
 
 # Timing with the top's wires on the reserved M7 tracks, one session a corner
@@ -177,8 +192,11 @@ test-model:
 test-checks: tech
 	flow/checks/run_cases.sh build/checks
 
+# Goals are left to the whole run: the locked outline goals need layout
+# figures, which this run does not measure, and a goal without its figure
+# fails.
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,goals,mutants,coverage \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage \
 	    --out $(SIGNOFF_OUT)/paq-bench
 
 early:

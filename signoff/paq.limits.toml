@@ -1,5 +1,4 @@
 # Hasselt-PAQ engine, level paq: the specification's limits.
-# The outline joins these as a goal on die_area_um2 at RTL freeze.
 
 kind = "block"
 kit = "asap7"
@@ -95,3 +94,17 @@ max = 3500
 figure = "sustained_extra_cycles"
 value = "bench_frame_cycles - 518400 / bench_lanes"
 max = 3500
+
+# Outline, fixed at RTL freeze: a rectangle of 231.525 x 185.220 um,
+# width 1.25 times height, sized for 46% utilization at first placement
+
+[[goal]]
+figure = "die_area_um2"
+min = 42880
+max = 42886
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.2495
+max = 1.2505

@@ -73,10 +73,12 @@ moment differences and the sum of squares", the last RTL change, which runs
 r05 and r06 called for (the covariance difference missed setup by 0.98 ps in
 r05's sign-off and held the global-route repair of r06 at -51.3 ps). The
 outline is frozen in `flow/config.mk` with the figures of run r05. Sign-off
-measures it as `die_area_um2` = 42,883 and `core_area_um2` = 41,973 (run r07),
-the figures on which the outline can join the limits. A goal on them is not
-in `signoff/paq.toml`, because CI's bench run measures no layout figure and
-a goal without its figure fails:
+measures it as `die_area_um2` = 42,883 and `core_area_um2` = 41,973 (run r07).
+The locked limits hold the outline as two goals, `die_area_um2` (42,880 to
+42,886) and `die_aspect` (1.2495 to 1.2505). Every goal is judged by the whole
+sign-off run of `make signoff` only. CI's bench run leaves the `goals` check
+out, since it measures no layout figure and a goal without its figure fails;
+so the bench goals (cycle counts) are judged in the whole run as well.
 
 | Item | Value | Run |
 |---|---|---|
@@ -115,7 +117,7 @@ only pytest and, where the Python in use lacks it, the klayout module.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,goals,mutants,coverage` beside the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
+| `make test` | the test command: model tests, the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,mutants,coverage` (goals are judged by the whole run only) beside the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
 | `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, the threshold-voltage ECO, fill, final report and GDS, each stage from the saved database of the one before |
 | `make eco` | threshold-voltage swaps on the routed block for the last slew, setup and hold misses, with the flow's extraction at both corners; no cell moves and no wire changes (part of `make flow`) |
