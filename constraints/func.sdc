@@ -47,6 +47,13 @@ if { ![info exists ::paq_views] } {
 }
 set_load 5 [all_outputs]
 
+# The flow splits nets of more than 32 loads, since the kit's libraries set
+# no fanout limit. Run r08 routed an 84-load data net whose far pins
+# sign-off read at 331.6 ps at the fast corner.
+if { [info exists ::env(PAQ_FLOW)] } {
+  set_max_fanout 32 [current_design]
+}
+
 # ============================================================================
 # Reference edges
 # ============================================================================

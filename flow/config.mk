@@ -92,6 +92,13 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
+# Extra hold margin in ps at the macros' inputs (macro_hold.tcl), for the
+# 17 ps that run r08's hold at the map banks lost from global route to the
+# routed extraction. Repair design aims 20% under the slew limit.
+export MACRO_HOLD_MARGIN      = 15
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -118,6 +125,7 @@ export PAQ_SDC                = $(SDC_FILE)
 # The router runs to its own end. Its violations in runs r04 and r05 stood
 # at the pins of the two middle accumulator macros, which lay off the M4
 # track grid; the floorplan now stacks the column on the grid.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/macro_hold.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS    = 1

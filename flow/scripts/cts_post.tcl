@@ -94,10 +94,11 @@ global_connect
 
 # Sign-off holds the registers on port paths within 50 ps of their clock's
 # mean arrival at every corner. A port register further out than
-# port_limit_ps at either corner moves to the nearest leaf net whose
-# registers arrive within port_target_ps of the mean, at most
-# port_net_moves registers to a net. The latencies are those of
-# ::clock_arrival, which the constraints source, with placement parasitics.
+# port_limit_ps at either corner gets a leaf buffer of its own beside it,
+# fed from the feed net of the nearest leaf buffer whose registers arrive
+# within port_target_ps of the mean, at most port_net_moves registers to a
+# buffer. The latencies are those of ::clock_arrival, which the constraints
+# source, with placement parasitics.
 set port_limit_ps  35.0
 set port_target_ps 10.0
 set port_net_moves 3
@@ -114,12 +115,14 @@ if { [info commands ::clock_arrival::latencies] eq "" } {
   utl::error FLW 946 "cts_post: the constraints did not source the clock arrival procedures"
 }
 paq_balance_ports $port_limit_ps $port_target_ps $port_net_moves
+detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the tree is
 # built, so the constraints are read again (SDC_FILE is unset in this stage).
 set ::clock_tree_built 1
 source $::env(PAQ_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] macro_hold.tcl]
 
 estimate_parasitics -placement
 report_clock_skew -digits 1

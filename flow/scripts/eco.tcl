@@ -30,6 +30,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 set_propagated_clock [all_clocks]
 
+# Sign-off's own hold uncertainty at the macro clock pins, without the
+# repairs' extra margin
+set ::env(MACRO_HOLD_MARGIN) 0
+source [file join [file dirname [info script]] macro_hold.tcl]
+
 proc env_or { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
@@ -160,15 +165,47 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
     dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
   }
 }
-dict for {inst slew} $drivers {
-  set twin [eco_twin [get_property [get_cells $inst] ref_name] L SL]
-  if { $twin ne "" } {
-    puts [format "eco: %s drives a pin at %.1f ps" $inst $slew]
-    eco_swap $inst $twin
-    incr slew_swaps
+# A swap is kept only if no pin of the net gets a worse slew at either
+# corner. On run r08 a driver made SLVT here for the slow corner left 18
+# pins at 331.6 ps at the fast one in sign-off.
+proc eco_net_slews { inst } {
+  set slews {}
+  foreach driver [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+      dict set slews [get_full_name $pin] [get_property $pin slew_max]
+    }
   }
+  return $slews
 }
-eco_annotate $eco_spef
+
+dict for {inst slew} $drivers {
+  set master [get_property [get_cells $inst] ref_name]
+  set twin [eco_twin $master L SL]
+  if { $twin eq "" } {
+    continue
+  }
+  set before [eco_net_slews $inst]
+  eco_swap $inst $twin
+  eco_annotate $eco_spef
+  set worse ""
+  foreach {pin new} [eco_net_slews $inst] {
+    if { $new eq "" || ![dict exists $before $pin] || [dict get $before $pin] eq "" } {
+      continue
+    }
+    if { $new > [dict get $before $pin] } {
+      set worse $pin
+      break
+    }
+  }
+  if { $worse ne "" } {
+    puts [format "eco: %s back to %s, %s slower" $inst $master $worse]
+    eco_swap $inst $master
+    eco_annotate $eco_spef
+    continue
+  }
+  puts [format "eco: %s drives a pin at %.1f ps" $inst $slew]
+  incr slew_swaps
+}
 puts "eco: [dict size $drivers] drivers of pins over $::eco_slew_limit ps, $slew_swaps cells to SLVT"
 
 # ----------------------------------------------------------------------------

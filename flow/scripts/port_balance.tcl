@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# port_balance.tcl : port registers onto leaf nets near the mean arrival
+# port_balance.tcl : own leaf buffers for port registers off the mean
 # ----------------------------------------------------------------------------
 
 # Sourced by cts_post.tcl once the tree is built, with the clocks defined and
@@ -65,11 +65,14 @@ proc paq_clock_root { net } {
 
 proc paq_balance_ports { limit_ps target_ps net_moves } {
   set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set ports [paq_port_registers]
   set moved 0
+  set index 0
+  set buffers {}
   dict for {clock pins} $latencies {
     set leaf {}
     set leaf_nets {}
@@ -91,6 +94,9 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
     foreach corner $corner_names {
       set mean($corner) [expr { [dict get $sums $corner] / $count }]
     }
+
+    # On-time leaf nets driven by a buffer, whose feed net a new leaf
+    # buffer can share with the same clock phase
     set on_time {}
     dict for {net_name net} $leaf_nets {
       set off 0.0
@@ -100,11 +106,21 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
         set off [expr { max($off, abs($net_mean - $mean($corner)) * 1e12) }]
       }
       set driver [$net getFirstOutput]
-      if { $off <= $target_ps && $driver != "NULL" } {
-        lassign [[$driver getInst] getLocation] dx dy
-        lappend on_time [list $net $dx $dy [paq_clock_root $net]]
+      if { $off > $target_ps || $driver == "NULL" } {
+        continue
       }
+      set driver_inst [$driver getInst]
+      if { ![string match BUF* [[$driver_inst getMaster] getName]] } {
+        continue
+      }
+      set feed [[$driver_inst findITerm A] getNet]
+      if { $feed == "NULL" } {
+        continue
+      }
+      lassign [$driver_inst getLocation] dx dy
+      lappend on_time [list $feed $dx $dy [paq_clock_root $net]]
     }
+
     set late 0
     dict for {pin corners} $pins {
       set inst_name [get_full_name [$pin instance]]
@@ -123,35 +139,60 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
       set inst  [$iterm getInst]
       lassign [$inst getLocation] rx ry
       set root [paq_clock_root [$iterm getNet]]
-      set best ""
-      foreach entry $on_time {
-        lassign $entry net dx dy net_root
-        if { $net_root ne $root } {
-          continue
-        }
-        if { [info exists moves([$net getName])] && $moves([$net getName]) >= $net_moves } {
-          continue
-        }
-        set d [expr { abs($dx - $rx) + abs($dy - $ry) }]
-        if { $best eq "" || $d < $best_d } {
-          set best $net
-          set best_d $d
+
+      # A buffer of this root already placed near the register
+      set target ""
+      foreach entry $buffers {
+        lassign $entry buffer bx by buffer_root
+        set d [expr { abs($bx - $rx) + abs($by - $ry) }]
+        if { $buffer_root eq $root && $d <= 10000 && $loads($buffer) < $net_moves } {
+          set target $buffer
+          break
         }
       }
-      if { $best eq "" } {
-        utl::warn FLW 947 "cts_post: no on-time leaf net under $root left for $inst_name"
-        continue
+
+      # Else a new one, fed like the nearest on-time leaf buffer
+      if { $target eq "" } {
+        set feed ""
+        foreach entry $on_time {
+          lassign $entry candidate dx dy net_root
+          if { $net_root ne $root } {
+            continue
+          }
+          set d [expr { abs($dx - $rx) + abs($dy - $ry) }]
+          if { $feed eq "" || $d < $feed_d } {
+            set feed $candidate
+            set feed_d $d
+          }
+        }
+        if { $feed eq "" } {
+          utl::warn FLW 947 "cts_post: no on-time leaf buffer under $root for $inst_name"
+          continue
+        }
+        set target "clkbuf_port_$index"
+        set buffer [odb::dbInst_create $block $buffer_master $target]
+        set net [odb::dbNet_create $block "clknet_port_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $rx $ry
+        $buffer setPlacementStatus PLACED
+        set loads($target) 0
+        lappend buffers [list $target $rx $ry $root]
+        incr index
+        utl::info FLW 950 [format "cts_post: %s from %s (%.1f um to its nearest on-time leaf buffer)" \
+          $target [$feed getName] [expr { $feed_d / 1000.0 }]]
       }
+
       set from [[$iterm getNet] getName]
       $iterm disconnect
-      $iterm connect $best
-      incr moves([$best getName])
+      $iterm connect [[[$block findInst $target] findITerm Y] getNet]
+      incr loads($target)
       incr moved
-      utl::info FLW 948 [format "cts_post: %s %.1f ps off the %s mean, from %s to %s (%.1f um)" \
-        $inst_name $off $clock $from [$best getName] [expr { $best_d / 1000.0 }]]
+      utl::info FLW 948 [format "cts_post: %s %.1f ps off the %s mean, from %s to %s" \
+        $inst_name $off $clock $from $target]
     }
     utl::info FLW 949 "cts_post: $clock has $late port registers over $limit_ps ps from its mean"
   }
   return $moved
 }
-
