@@ -16,19 +16,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap sizes
 # ----------------------------------------------------------------------------
 
-# Metal share of the two rails together: a fifth of M5, a quarter of M6
-# and a third of the free M7 tracks, from the sheet model of the grid.
+# Metal share of the two rails together: a fifth of M5, half of M6 and
+# every free M7 track. Run r08's grid (a quarter of M6 and a third of the
+# free M7 tracks) dropped 5.0% at sign-off against the 3% limit; the flow's
+# drop analysis at placement read this grid's dome at 0.52 of that one's.
 set m5_width   0.216
 set m5_pitch   2.160
 set m6_width   0.288
-set m6_pitch   2.304
+set m6_pitch   1.152
 
 # M7 straps are single-track wires on the free tracks only. VDD and VSS
-# take the two free tracks of one reserved period in every three.
+# take the two free tracks of every reserved period.
 set m7_origin  0.016
 set m7_track   0.064
 set m7_width   0.032
-set m7_pitch   [expr { 9 * $m7_track }]
+set m7_pitch   [expr { 3 * $m7_track }]
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
