@@ -26,7 +26,7 @@ clock runs at 400 MHz and is asynchronous to the core clock.
 1.1 Units
 ---------
 
-The engine contains the units below. Sizes are given for eight ingest lanes.
+The engine contains the units below.
 
 ==========  =================================================================  =============================
 Unit        Function                                                           Memories
@@ -46,6 +46,122 @@ The ingest lane count is the parameter ``LANES`` of module ``paq``. Its legal
 values are 4 and 8, because it must divide the eight pixels of a stream beat
 and the 16 pixels of a block row. With eight lanes a beat is consumed every
 cycle. With four lanes a beat is consumed every second cycle.
+
+The sizes of the units at ``LANES = 4`` are given below. They were counted
+from the synthesized netlist of the frozen RTL, which has exactly the 86,648
+cells of run r08's synthesis (86,636 standard cells and the twelve macros).
+Cells with a hierarchical instance name (flip-flops, clock gates and macros)
+are assigned to a unit by its prefix (``u_solver``, ``u_map`` and so on). The
+other cells have generated names, so each is assigned by the prefix of the net
+that it drives, or else by the unit of the cells that it feeds. Cell areas are those of the SS Liberty
+views and macro areas those of the LEF. The plan's estimates (Hasselt-PAQ
+implementation plan, section 2) were made for eight lanes.
+
+.. list-table:: Size by unit at LANES = 4, frozen RTL (run r08's synthesis)
+   :header-rows: 1
+   :widths: 14 20 10 10 12 20 14
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flip-flops
+     - Cell area
+     - Macro area
+     - Plan, cells
+   * - ingest
+     - ``u_ingest``
+     - 4,259
+     - 964
+     - 586.3 um2
+     -
+     - 1,500
+   * - frame queue
+     - ``u_frame_queue``
+     - 5,152
+     - 1,351
+     - 713.9 um2
+     -
+     -
+   * - moment
+     - ``u_moment``
+     - 10,789
+     - 1,527
+     - 1,422.2 um2
+     - 936.3 um2 (four fakeregfile_64x64)
+     - 12,000
+   * - similarity
+     - ``u_similarity``
+     - 28,391
+     - 6,116
+     - 4,063.4 um2
+     -
+     - 15,000
+   * - map
+     - ``u_map``
+     - 174
+     - 0
+     - 16.4 um2
+     - 5,617.9 um2 (eight fakeram_256x64)
+     - 1,500
+   * - solver
+     - ``u_solver``
+     - 32,835
+     - 2,308
+     - 4,040.4 um2
+     -
+     - 11,500
+   * - summary
+     - ``u_summary``
+     - 976
+     - 848
+     - 260.4 um2
+     -
+     - 2,500
+   * - host
+     - ``u_host``, ``u_host_core``
+     - 4,051
+     - 500
+     - 467.2 um2
+     -
+     - 2,000
+   * - reset and top level
+     - ``u_reset_sync``, ``paq``
+     - 9
+     - 5
+     - 1.6 um2
+     -
+     -
+   * - total
+     -
+     - 86,636
+     - 13,619
+     - 11,571.8 um2
+     - 6,554.2 um2
+     - 46,000
+
+The frame queue holds the tokens and contexts of the frames in flight from
+the join to the solver (section 5.2) and is part of ingest. The host row counts both
+of its halves, ``u_host`` in the hclk domain and ``u_host_core`` in the clk
+domain. Counting the unnamed cells by the cells that feed them instead moves
+up to about 2,300 cells between units.
+
+The plan put the block at about 50,000 instances (46,000 cells by unit before
+the clock tree and repair). The frozen RTL has 86,636 standard cells at four
+lanes, so the estimate was low by about 36,600 cells and the block is 1.73
+times its planned size. Run r01 counted 94,816 cells at eight lanes. The
+excess lies in the four units below, 44,700 cells over their estimates.
+
+* solver: 32,835 cells against 11,500. The eight lanes take 26,709 of them,
+  each lane with its 24 x 17 slope multiplier (section 3.6).
+* similarity: 28,391 cells against 15,000. The three pipelined dividers of
+  sections 3.2 and 3.4 take 16,973 cells, 4,608 of them flip-flops.
+* ingest: 9,411 cells with the frame queue against 1,500. The frame queue
+  alone takes 5,152 cells, 1,351 of them flip-flops.
+* host: 4,051 cells against 2,000.
+
+The moment unit (at half the planned lanes), the map and the summary ring came
+in 4,100 cells under theirs. The count is within the size check, which allows
+150,000 cells.
 
 2 Frame format and geometry
 ===========================
