@@ -9,23 +9,19 @@
 # after the tree and after global route leave those inputs that much more
 # margin. Sign-off reads the constraints without it.
 proc paq_macro_hold { extra_ps } {
+  set macros [get_cells -quiet -filter "ref_name =~ fake*" *]
   set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if { [[$iterm getMTerm] getName] in {clk rclk wclk} } {
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-      }
+  foreach name {clk rclk wclk} {
+    foreach pin [get_pins -quiet -of_objects $macros -filter "lib_pin_name == $name"] {
+      lappend pins $pin
     }
   }
-  if { $pins == {} } {
+  if { [llength $pins] == 0 } {
     utl::error FLW 990 "macro_hold: no macro clock pin found"
   }
-  set_clock_uncertainty -hold [expr { $::paq_hold_uncertainty + $extra_ps }] [get_pins $pins]
-  utl::info FLW 991 [format "macro_hold: %d macro clock pins with %.1f ps of extra hold margin" \
-    [llength $pins] $extra_ps]
+  set_clock_uncertainty -hold [expr { $::paq_hold_uncertainty + $extra_ps }] $pins
+  utl::info FLW 991 [format "macro_hold: %d macro clock pins of %d macros with %.1f ps of extra hold margin" \
+    [llength $pins] [llength $macros] $extra_ps]
 }
 
 # The constraints' own hold uncertainty
