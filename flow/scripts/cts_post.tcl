@@ -103,6 +103,14 @@ set port_limit_ps  35.0
 set port_target_ps 10.0
 set port_net_moves 3
 
+# Each new buffer's input wire loads the feed net of the on-time leaf
+# buffers, and slows every leaf under it. A feed takes at most
+# port_feed_buffers of them, none further than port_feed_distance um. On the
+# first trial of run r09, without these bounds, 15 buffers hung on one feed
+# net with wires of 66 to 105 um.
+set ::port_feed_buffers  3
+set ::port_feed_distance 50.0
+
 source [file join [file dirname [info script]] port_balance.tcl]
 
 if { ![info exists ::env(PAQ_SDC)] || ![file exists $::env(PAQ_SDC)] } {

@@ -159,16 +159,25 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
           if { $net_root ne $root } {
             continue
           }
+          set feed_name [$candidate getName]
+          if { [info exists feed_loads($feed_name)] && $feed_loads($feed_name) >= $::port_feed_buffers } {
+            continue
+          }
           set d [expr { abs($dx - $rx) + abs($dy - $ry) }]
+          if { $d > $::port_feed_distance * 1000 } {
+            continue
+          }
           if { $feed eq "" || $d < $feed_d } {
             set feed $candidate
             set feed_d $d
           }
         }
         if { $feed eq "" } {
-          utl::warn FLW 947 "cts_post: no on-time leaf buffer under $root for $inst_name"
+          utl::warn FLW 947 [format "cts_post: no on-time leaf buffer under %s within %.0f um with a free feed for %s" \
+            $root $::port_feed_distance $inst_name]
           continue
         }
+        incr feed_loads([$feed getName])
         set target "clkbuf_port_$index"
         set buffer [odb::dbInst_create $block $buffer_master $target]
         set net [odb::dbNet_create $block "clknet_port_$index"]
