@@ -136,12 +136,15 @@ image: flow-home
 IR_ODB      ?= $(FLOW_RESULTS)/3_place.odb
 IR_DIR      ?= $(FLOW_REPORTS)/ir
 IR_ACTIVITY ?= 0.1
+# Sign-off's power of each instance (power/instances.tsv), in place of the
+# global toggle rate
+IR_POWER_TSV ?=
 
 ir-drop: flow-home
 	@test -f $(IR_ODB) || { echo "ir-drop: no $(IR_ODB)"; exit 1; }
 	mkdir -p $(IR_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_drop.tcl CORNERS=typical \
-	  IR_ODB=$(abspath $(IR_ODB)) IR_DIR=$(abspath $(IR_DIR)) IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_ODB=$(abspath $(IR_ODB)) IR_DIR=$(abspath $(IR_DIR)) IR_ACTIVITY=$(IR_ACTIVITY) IR_POWER_TSV=$(if $(IR_POWER_TSV),$(abspath $(IR_POWER_TSV))) \
 	  RUN_LOG_NAME_STEM=ir_drop
 
 .PHONY: feedthrough-timing

@@ -126,6 +126,13 @@ export PAQ_SDC                = $(SDC_FILE)
 # at the pins of the two middle accumulator macros, which lay off the M4
 # track grid; the floorplan now stacks the column on the grid.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/macro_hold.tcl
+
+# With every free M7 track and half of M6 in the grid, the global router's
+# layer assignment left long nets on M2 and M3: the first global route of
+# run r10 read -271 ps of setup at 0.2 to 0.8 ns of wire delay on single
+# nets. Resistance-aware assignment read -68 ps on the same database, and
+# higher M2 and M3 adjustments alone -379 ps.
+export ENABLE_RESISTANCE_AWARE = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS    = 1
