@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] feedthrough_wires.tcl]
 
 proc env_or { name default } {
   if { [env_var_exists_and_non_empty $name] } {
@@ -39,7 +40,6 @@ read_db $odb_file
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
 set m7    [$tech findLayer M7]
 
 # ----------------------------------------------------------------------------
@@ -67,38 +67,11 @@ if { [llength $signal_nets] == 0 || $unrouted > 0.01 * [llength $signal_nets] } 
 # Reserved tracks
 # ----------------------------------------------------------------------------
 
-# Track positions
-set origin    [expr { round(0.016 * $dbu) }]
-set step      [expr { 3 * round(0.064 * $dbu) }]
+# Track positions, checked against the grid and the floorplan
+set reserved  [reserved_m7_tracks $block]
+set origin    [lindex $reserved 0]
+set step      [expr { [lindex $reserved 1] - $origin }]
 set half      [expr { [$m7 getWidth] / 2 }]
-set die_y1    [$die yMin]
-set die_y2    [$die yMax]
-
-set reserved {}
-for { set x $origin } { $x + $half <= [$die xMax] } { incr x $step } {
-  lappend reserved $x
-}
-
-# Floorplan obstructions
-set obstructed {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if { [$box getTechLayer] == $m7 && [$box yMin] == $die_y1 && [$box yMax] == $die_y2 } {
-    lappend obstructed [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  }
-}
-
-# Every reserved track on the grid and obstructed
-set m7_grid [[$block findTrackGrid $m7] getGridX]
-set missing 0
-foreach x $reserved {
-  if { $x ni $m7_grid || $x ni $obstructed } {
-    incr missing
-  }
-}
-if { $missing > 0 } {
-  utl::error FLW 963 "feedthrough: $missing of [llength $reserved] reserved M7 tracks are off the grid or not obstructed"
-}
 puts "feedthrough: [llength $reserved] reserved M7 tracks"
 
 # ----------------------------------------------------------------------------
@@ -175,17 +148,8 @@ define_process_corner -ext_model_index 0 X
 
 set results {}
 foreach case {base feed} {
-  # openrcx takes the special wiring of a ground net as ground capacitance of
-  # its neighbours, and skips the special wiring of a signal net. The wires
-  # get a net of their own, so VSS stays as routed.
   if { $case eq "feed" } {
-    set feed_net [odb::dbNet_create $block feedthrough_top]
-    $feed_net setSigType GROUND
-    $feed_net setSpecial
-    set swire [odb::dbSWire_create $feed_net ROUTED]
-    foreach x $reserved {
-      odb::dbSBox_create $swire $m7 [expr { $x - $half }] $die_y1 [expr { $x + $half }] $die_y2 STRIPE
-    }
+    add_feedthrough_wires $block
   }
 
   # Extraction through SPEF
