@@ -105,20 +105,34 @@ flow:
 
 .PHONY: views
 
-# Hand-off views, one OpenROAD session for each mode and corner
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_DIR ?= $(FLOW_RESULTS)/views
+# Hand-off views. The main Liberty models and paq.spef carry a wire on every
+# reserved M7 track, as the top's feedthroughs will be, and the _nofeed set
+# leaves the tracks empty. Each set is extracted once, then timed in one
+# session for each mode and corner.
+VIEWS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_DIR     ?= $(FLOW_RESULTS)/views
+VIEWS_MODES   := func shift
+VIEWS_CORNERS := slow fast typical
 
+# The nofeed set comes first, because the feed extraction compares its
+# capacitance with the nofeed one.
 views: flow-home
 	@test -f $(VIEWS_ODB) || { echo "views: no $(VIEWS_ODB)"; exit 1; }
-	for mode in func shift; do \
-	  for corner in slow fast typical; do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
-	      CORNERS=$$corner VIEWS_MODE=$$mode \
-	      VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	rm -f $(FLOW_REPORTS)/views_spef_*.rpt
+	for feed in nofeed feed; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_spef.tcl CORNERS=slow VIEWS_FEED=$$feed \
+	    VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    RUN_LOG_NAME_STEM=views_spef_$$feed || exit 1; \
+	  for mode in $(VIEWS_MODES); do \
+	    for corner in $(VIEWS_CORNERS); do \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+	        CORNERS=$$corner VIEWS_MODE=$$mode VIEWS_FEED=$$feed \
+	        VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	        RUN_LOG_NAME_STEM=views_$${mode}_$${corner}_$$feed || exit 1; \
+	    done; \
 	  done; \
 	done
+	cat $(FLOW_REPORTS)/views_spef_nofeed.rpt $(FLOW_REPORTS)/views_spef_feed.rpt
 
 .PHONY: image
 

@@ -53,11 +53,20 @@ inside the block. ``HRESETn`` must be released synchronously to ``HCLK``.
 ================
 
 ``make views`` writes the views below from the final database into
-``build/flow/results/asap7/paq/base/views``. Each Liberty model is written in
-an OpenROAD session with only its own corner loaded, so that the fast model
-carries fast clock-to-output delays. The models and the SDCs carry no driving
-cell on the inputs, because the model would otherwise count the driver's delay
-into every arc from a clock port. The top supplies its own drivers.
+``build/flow/results/asap7/paq/base/views``. The main Liberty models and
+``paq.spef`` are extracted with a minimum-width M7 wire on every reserved
+track over the whole die height, because the top's feedthroughs will be the
+worst-case neighbours of the block's own M7 wires. A second set with the
+suffix ``_nofeed`` is extracted with the reserved tracks empty and shows what
+the feedthroughs cost. The wires exist only in the extraction session, so the
+database, the GDS, the abstract and the netlists never contain them.
+
+Each Liberty model is written in an OpenROAD session with only its own corner
+loaded, so that the fast model carries fast clock-to-output delays. The
+models and the SDCs carry no driving cell on the inputs, because the model
+would otherwise count the driver's delay into every arc from a clock port.
+The top supplies its own drivers. The SDCs are written in the sessions of the
+main set.
 
 =========================  ====================================================
 File                       Contents
@@ -68,11 +77,22 @@ paq_func_slow.lib          timing model of mode func at SS
 paq_func_fast.lib          timing model of mode func at FF
 paq_func_typical.lib       timing model of mode func at TT
 paq_shift_*.lib            the same three corners for mode shift
+paq_*_nofeed.lib           the six models without the feedthrough wires
 paq.v                      netlist without physical-only cells
-paq.spef                   parasitics of the final layout
+paq.spef                   parasitics of the final layout with the
+                           feedthrough wires
+paq_nofeed.spef            parasitics of the final layout without them
 paq_func.sdc               constraints of mode func, as timed in the models
 paq_shift.sdc              constraints of mode shift, as timed in the models
 =========================  ====================================================
+
+The total capacitance of both extractions is reported in
+``views_spef_feed.rpt`` and ``views_spef_nofeed.rpt`` under the flow's
+reports. The target fails when the feedthrough wires add no capacitance.
+
+Below detailed routing the extractor finds no wires, so both SPEF files hold
+the placement estimate and the two sets are equal. Such views serve only to
+try the scripts.
 
 The block is one flat level, so its own sign-off timing is flat timing. The
 top times it through these models, and the hold inside the block can read a

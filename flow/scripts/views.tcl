@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl : hand-off views of one mode at one corner
+# views.tcl : hand-off views of one mode, corner and feed set
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -51,18 +51,24 @@ if { [llength $corner] != 1 } {
   utl::error FLW 950 "views: CORNERS must name one corner, not {$corner}"
 }
 
+set feed [env_or VIEWS_FEED feed]
+if { $feed ni {feed nofeed} } {
+  utl::error FLW 954 "views: VIEWS_FEED must be feed or nofeed, not $feed"
+}
+
 set design     $::env(DESIGN_NAME)
 set mode       [env_or VIEWS_MODE func]
+set suffix     [expr { $feed eq "feed" ? "" : "_nofeed" }]
 set odb_file   [file normalize [env_or VIEWS_ODB $::env(RESULTS_DIR)/6_final.odb]]
 set views_dir  [file normalize [env_or VIEWS_DIR $::env(RESULTS_DIR)/views]]
 set stage      [lindex [extract_stage $odb_file] 0]
 
-# The mode's SDC comes from the session of one corner, and in func mode the
-# netlist, SPEF and abstract too.
-set shared     [expr { $corner eq [env_or VIEWS_SHARED_CORNER slow] }]
+# The mode's SDC comes from the main set's session of one corner, and in
+# func mode the netlist and the abstract too.
+set shared     [expr { $feed eq "feed" && $corner eq [env_or VIEWS_SHARED_CORNER slow] }]
 
 file mkdir $views_dir
-puts "views: $design mode $mode corner $corner from $odb_file (stage $stage)"
+puts "views: $design mode $mode corner $corner, $feed set, from $odb_file (stage $stage)"
 
 # ----------------------------------------------------------------------------
 # Libraries and database
@@ -91,19 +97,13 @@ source $::env(SET_RC_TCL)
 # ----------------------------------------------------------------------------
 
 # Parasitics come before the constraints, because the SDC picks its
-# reference registers from the clock arrivals. Below routing, the placement
-# estimate stands in for extraction and is written as the SPEF view.
-set spef_file [file normalize [env_or VIEWS_SPEF [file rootname $odb_file].spef]]
-if { $stage >= 6 } {
-  if { ![file exists $spef_file] } {
-    utl::error FLW 952 "views: no $spef_file for a routed database"
-  }
-  read_spef $spef_file
-} elseif { $shared && $mode eq "func" } {
-  estimate_parasitics -placement -spef_file $views_dir/$design.spef
-} else {
-  estimate_parasitics -placement
+# reference registers from the clock arrivals. views_spef.tcl has extracted
+# the set's SPEF, with the feedthrough wires in the main set.
+set spef_file $views_dir/$design$suffix.spef
+if { ![file exists $spef_file] } {
+  utl::error FLW 952 "views: no $spef_file, run views_spef.tcl first"
 }
+read_spef $spef_file
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -144,8 +144,8 @@ report_worst_slack -min -digits 1
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
-  $views_dir/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner$suffix -cell_name $design \
+  $views_dir/${design}_${mode}_$corner$suffix.lib
 
 # ----------------------------------------------------------------------------
 # Corner-independent views
@@ -157,10 +157,6 @@ if { $shared } {
 
 if { $shared && $mode eq "func" } {
   write_verilog -remove_cells [find_physical_only_masters] $views_dir/$design.v
-
-  if { $stage >= 6 } {
-    file copy -force $spef_file $views_dir/$design.spef
-  }
 
   # The floorplan obstructs the reserved M7 tracks, and those obstructions
   # would go into the abstract as OBS.
@@ -199,4 +195,4 @@ if { $shared && $mode eq "func" } {
   puts "views: [llength $m7_shapes] M7 obstruction lines in $lef_file"
 }
 
-puts "views: $mode $corner done in [expr { [clock seconds] - $started }] s"
+puts "views: $mode $corner $feed done in [expr { [clock seconds] - $started }] s"
