@@ -79,6 +79,8 @@ paq_func_typical.lib       timing model of mode func at TT
 paq_shift_*.lib            the same three corners for mode shift
 paq_*_nofeed.lib           the six models without the feedthrough wires
 paq.v                      netlist without physical-only cells
+paq_phys.v                 netlist with the physical-only cells and the
+                           supply connections
 paq.spef                   parasitics of the final layout with the
                            feedthrough wires
 paq_nofeed.spef            parasitics of the final layout without them

@@ -64,7 +64,7 @@ set views_dir  [file normalize [env_or VIEWS_DIR $::env(RESULTS_DIR)/views]]
 set stage      [lindex [extract_stage $odb_file] 0]
 
 # The mode's SDC comes from the main set's session of one corner, and in
-# func mode the netlist and the abstract too.
+# func mode the netlists and the abstract too.
 set shared     [expr { $feed eq "feed" && $corner eq [env_or VIEWS_SHARED_CORNER slow] }]
 
 file mkdir $views_dir
@@ -156,7 +156,9 @@ if { $shared } {
 }
 
 if { $shared && $mode eq "func" } {
+  # Netlists
   write_verilog -remove_cells [find_physical_only_masters] $views_dir/$design.v
+  write_verilog -include_pwr_gnd $views_dir/${design}_phys.v
 
   # The floorplan obstructs the reserved M7 tracks, and those obstructions
   # would go into the abstract as OBS.
