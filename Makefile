@@ -103,7 +103,7 @@ flow:
 	$(MAKE) eco
 	$(MAKE) finish
 
-.PHONY: views
+.PHONY: views check-views
 
 # Hand-off views. The main Liberty models and paq.spef carry a wire on every
 # reserved M7 track, as the top's feedthroughs will be, and the _nofeed set
@@ -113,12 +113,16 @@ VIEWS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_DIR     ?= $(FLOW_RESULTS)/views
 VIEWS_MODES   := func shift
 VIEWS_CORNERS := slow fast typical
+VIEWS_FILES   := paq.lef paq.v paq_phys.v paq.spef paq_nofeed.spef \
+                 $(foreach mode,$(VIEWS_MODES),paq_$(mode).sdc \
+                   $(foreach corner,$(VIEWS_CORNERS),paq_$(mode)_$(corner).lib paq_$(mode)_$(corner)_nofeed.lib))
 
-# The nofeed set comes first, because the feed extraction compares its
+# Old views are removed first, so that check-views sees this run's files
+# only. The nofeed set comes first, because the feed extraction compares its
 # capacitance with the nofeed one.
 views: flow-home
 	@test -f $(VIEWS_ODB) || { echo "views: no $(VIEWS_ODB)"; exit 1; }
-	rm -f $(FLOW_REPORTS)/views_spef_*.rpt
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(FLOW_REPORTS)/views_spef_*.rpt
 	for feed in nofeed feed; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_spef.tcl CORNERS=slow VIEWS_FEED=$$feed \
 	    VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
@@ -133,6 +137,15 @@ views: flow-home
 	  done; \
 	done
 	cat $(FLOW_REPORTS)/views_spef_nofeed.rpt $(FLOW_REPORTS)/views_spef_feed.rpt
+	$(MAKE) --no-print-directory check-views
+
+check-views:
+	@missing=0; \
+	for file in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "check-views: no $$file in $(VIEWS_DIR)"; missing=$$((missing + 1)); }; \
+	done; \
+	echo "check-views: $$missing of $(words $(VIEWS_FILES)) views missing or empty"; \
+	test $$missing = 0
 
 .PHONY: image
 

@@ -90,7 +90,9 @@ paq_shift.sdc              constraints of mode shift, as timed in the models
 
 The total capacitance of both extractions is reported in
 ``views_spef_feed.rpt`` and ``views_spef_nofeed.rpt`` under the flow's
-reports. The target fails when the feedthrough wires add no capacitance.
+reports. The target fails when the feedthrough wires add no capacitance, or
+when any file of the table is missing or empty at the end. The second check
+can be repeated on its own with ``make check-views``.
 
 Below detailed routing the extractor finds no wires, so both SPEF files hold
 the placement estimate and the two sets are equal. Such views serve only to

@@ -120,7 +120,7 @@ only pytest and, where the Python in use lacks it, the klayout module.
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, the threshold-voltage ECO, fill, final report and GDS, each stage from the saved database of the one before |
 | `make eco` | threshold-voltage swaps on the routed block for the last slew, setup and hold misses, with the flow's extraction at both corners; no cell moves and no wire changes (part of `make flow`) |
 | `make synth floorplan place cts route eco finish` | the same stages one at a time |
-| `make views` | the hand-off views with and without a wire on every reserved M7 track: one extraction for each set, then one session a mode, corner and set (see the integration notes) |
+| `make views` | the hand-off views with and without a wire on every reserved M7 track: one extraction for each set, then one session a mode, corner and set, and a check that every view was written (see the integration notes) |
 | `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist and the four-state reset simulation |
 | `make feedthrough-timing` | setup and hold with a wire on every reserved M7 track, against the same layout without them |
 | `make check-floorplan` | floorplan, pin, layer, keep-out and M7 reservation targets on the placed database |
