@@ -66,7 +66,9 @@ loaded, so that the fast model carries fast clock-to-output delays. The
 models and the SDCs carry no driving cell on the inputs, because the model
 would otherwise count the driver's delay into every arc from a clock port.
 The top supplies its own drivers. The SDCs are written in the sessions of the
-main set.
+main set. The nofeed sessions read the same constraints, but they can pick
+other reference registers for the port budgets, because the registers' clock
+arrivals move with the parasitics.
 
 =========================  ====================================================
 File                       Contents

@@ -131,7 +131,7 @@ if { $stage >= 4 } {
 }
 set_clock_latency -source 0 [all_clocks]
 
-set sdc_written $::env(OBJECTS_DIR)/views_${mode}_$corner.sdc
+set sdc_written $::env(OBJECTS_DIR)/views_${mode}_$corner$suffix.sdc
 write_sdc -no_timestamp $sdc_written
 if { [lsearch -regexp [file_lines $sdc_written] {^set_driving_cell}] >= 0 } {
   utl::error FLW 953 "views: $sdc_file still sets a driving cell with ::paq_views set"
