@@ -639,12 +639,43 @@ The supply pins are the strap ends on the die edges: M7 on the north and
 south edges, M6 on the east and west edges. The sign-off drop analysis is fed
 at exactly those points.
 
+The grid is sized for the measured power. Sign-off measured 85.8 mW at the
+typical corner on run r08 (0.70 V), which is 122.6 mA on each rail, against
+about 67 mA in the first estimate. Run r08's grid, with a quarter of M6 and a
+third of the free M7 tracks, dropped 35.2 mV (5.03%) at the accumulator
+column, so the grid's resistance from the die edges to the middle of the die
+had to fall to well under 0.6 of that one's to meet 21 mV (3%).
+
+The grid trials of run r09 compared grids at placement with the flow's own
+drop analysis (``make ir-drop``), fed at the supply pins as sign-off feeds
+it. The table below gives the highest drop of the broad dome over the middle
+of the die, relative to run r08's grid. Each M7 strap is already a single
+track, so M7 can only gain by using more of the free tracks.
+
+=====================================================  ==============
+Grid                                                   Dome, relative
+=====================================================  ==============
+r08: M5 a fifth, M6 a quarter, M7 a third of the free  1.00
+every free M7 track, M6 half                           0.52
+every free M7 track, M6 60%                            0.50
+every free M7 track, M6 half, M5 two fifths            0.47
+=====================================================  ==============
+
+Doubling M5 gains a tenth and takes two fifths of the vertical signal layer
+that the bank read buses need, and a denser M6 gains little more, so the
+grid uses every free M7 track and half of M6. Scaled by r08's sign-off
+figure, it should drop about 18 mV (2.6%). The flow's analysis gave 205 mW at
+a global toggle rate of 0.1 (2.4 times sign-off's power) and read r08's
+grid at 97 mV, 2.76 times sign-off's drop, so per unit of power it reads
+about 15% more drop than sign-off. With every free M7 track carrying supply,
+no signal routes on M7 over the core.
+
 ==========  ========  ==============================
 Layer       Width     Pitch of a VDD and VSS pair
 ==========  ========  ==============================
 M5          0.216 um  2.160 um
-M6          0.288 um  2.304 um
-M7          0.032 um  0.576 um
+M6          0.288 um  1.152 um
+M7          0.032 um  0.192 um
 ==========  ========  ==============================
 
 9.4 Clock trees
