@@ -47,17 +47,7 @@ set m7    [$tech findLayer M7]
 # ----------------------------------------------------------------------------
 
 # Extraction sees detailed routes only.
-set signal_nets {}
-set unrouted    0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
-    continue
-  }
-  lappend signal_nets $net
-  if { [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
-    incr unrouted
-  }
-}
+lassign [signal_nets_routed $block] signal_nets unrouted
 puts "feedthrough: $unrouted of [llength $signal_nets] signal nets without a detailed route"
 if { [llength $signal_nets] == 0 || $unrouted > 0.01 * [llength $signal_nets] } {
   utl::error FLW 962 "feedthrough: $odb_file is not detail routed"

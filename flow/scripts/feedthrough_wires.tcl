@@ -2,6 +2,22 @@
 # feedthrough_wires.tcl : the top's wires on the reserved M7 tracks
 # ----------------------------------------------------------------------------
 
+# Signal and clock nets, and how many of them lack a detailed route
+proc signal_nets_routed { block } {
+  set signal_nets {}
+  set unrouted    0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    lappend signal_nets $net
+    if { [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
+      incr unrouted
+    }
+  }
+  return [list $signal_nets $unrouted]
+}
+
 # Centres of the reserved M7 tracks in DBU. Each must lie on the M7 grid and
 # under a floorplan obstruction.
 proc reserved_m7_tracks { block } {

@@ -45,17 +45,7 @@ source $::env(SET_RC_TCL)
 set block [ord::get_db_block]
 
 # Routed check
-set signal_nets {}
-set unrouted    0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
-    continue
-  }
-  lappend signal_nets $net
-  if { [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
-    incr unrouted
-  }
-}
+lassign [signal_nets_routed $block] signal_nets unrouted
 set routed [expr { $unrouted <= 0.01 * [llength $signal_nets] }]
 
 # ----------------------------------------------------------------------------
