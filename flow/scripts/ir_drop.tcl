@@ -22,6 +22,7 @@ if { [info exists ::env(IR_LEGALIZE)] && $::env(IR_LEGALIZE) } {
 }
 
 # Power of each instance
+set macro_mw [dict create fakeram_256x64 2.0 fakeregfile_64x64 1.5]
 # With IR_POWER_TSV, each instance takes the power that sign-off's power
 # check wrote for it (power/instances.tsv), so that both analyses carry the
 # same currents. Without it, a global toggle rate stands in, and the macros
@@ -50,6 +51,11 @@ if { [info exists ::env(IR_POWER_TSV)] && $::env(IR_POWER_TSV) ne "" } {
       incr missing
       continue
     }
+    # Sign-off adds the specification's power to each macro's own
+    set master [[[$block findInst $name] getMaster] getName]
+    if { [dict exists $macro_mw $master] } {
+      set power [expr { $power + [dict get $macro_mw $master] * 1e-3 }]
+    }
     set_pdnsim_inst_power -inst $name -power $power
     set total [expr { $total + $power }]
     incr count
@@ -65,7 +71,6 @@ if { [info exists ::env(IR_POWER_TSV)] && $::env(IR_POWER_TSV) ne "" } {
   estimate_parasitics -placement
   report_power
 
-  set macro_mw [dict create fakeram_256x64 2.0 fakeregfile_64x64 1.5]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if { [dict exists $macro_mw $master] } {
