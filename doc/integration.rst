@@ -1,56 +1,392 @@
 .. ----------------------------------------------------------------------------
-.. integration.rst : notes for chip integration
+.. integration.rst : datasheet for chip integration
 .. ----------------------------------------------------------------------------
 
-===============================
-Hasselt-PAQ Integration Notes
-===============================
+==================================
+Hasselt-PAQ Integration Datasheet
+==================================
 
-1 Placement at the top
+1 Block
+=======
+
+``paq`` is the Hasselt-PAQ engine as one flat hard block on ASAP7. It is
+routed on M1 to M7 and draws nothing above M7. The core clock ``clk`` runs at
+1.0 GHz at the SS corner and the AHB-Lite clock ``hclk`` at 400 MHz. The
+chip places two copies, one per encode pipe. The outline was frozen with the
+RTL, and its figures are given below.
+
+=====================  ====================================================
+Item                   Value
+=====================  ====================================================
+die                    0 to 231.525 um in x, 0 to 185.220 um in y
+die area               42,883 um2
+core                   1.080 to 230.364 um in x, 1.080 to 184.140 um in y
+core size              229.284 x 183.060 um
+die edge to core       1.080 um on the west, south and north, 1.161 um on
+                       the east
+row height             0.270 um
+macros                 eight fakeram_256x64, four fakeregfile_64x64, all
+                       inside the core
+=====================  ====================================================
+
+2 Placement at the top
 ======================
 
-The chip places two copies of ``paq``, one per encode pipe. Both copies must
-be placed unmirrored (R0). A mirrored copy cannot keep its M5 pins on the
-chip's M5 tracks (x = 0.012 + 0.048 i um) and its reserved M7 tracks on the
-chip's M7 tracks (x = 0.016 + 0.064 i um) at the same time, because the two
-pitches and offsets disagree under a mirror.
+Both copies must be placed unmirrored (R0). A mirrored copy cannot keep its
+M5 pins on the chip's M5 tracks (x = 0.012 + 0.048 i um) and its reserved M7
+tracks on the chip's M7 tracks (x = 0.016 + 0.064 i um) at the same time,
+because the two pitches and offsets disagree under a mirror.
 
-The block's own origin is its lower-left die corner. Its M7 tracks lie at
+The block's origin is its lower-left die corner. Its M7 tracks lie at
 x = 0.016 + 0.064 i um and its M5 and M4 tracks on the pitches of the
 technology. The origin of each copy must therefore lie on the 0.192 um grid in
 x (three M7 pitches and four M5 pitches) and on the 0.270 um row grid in y, so
 that every block track falls on a chip track and the reserved tracks stay in
 step with the top's feedthroughs.
 
-2 Reserved M7 tracks
-====================
+3 Pins
+======
 
-The top level owns every M7 track with i divisible by 3 across the whole
-block, for feedthroughs. The block draws no shape on those tracks, power
-included, and its LEF abstract leaves them free. Block signals and supply
-straps use the two free tracks of each three.
+Each interface keeps to one edge. The signal pins are one wire wide along the
+edge and run into the die. They are placed on every fourth track of their
+layer (0.192 um), with 16 tracks (0.768 um) between groups. Inside a group the
+ports follow the order listed (alphabetical for a wildcard), and each bus runs
+from its highest bit down in the direction of rising coordinate. The west and
+east pins are centered on the die's mid-height (y = 92.610 um) and span
+48.0 um and 13.8 um. The north and south pins are centered at x = 62.282 um,
+midway between the west core edge and the map bank rows, which start at
+x = 123.484 um, and span 18.0 um and 4.4 um. The exact pin shapes are in the
+abstract ``paq.lef``.
 
-3 Supply
+The pin groups are listed below in order along each edge, from south to north
+on the west and east edges and from west to east on the north and south
+edges.
+
+=====  =====  ==========================================================  ====
+Edge   Layer  Group                                                       Pins
+=====  =====  ==========================================================  ====
+west   M4     ``s_src_*``                                                 80
+west   M4     ``s_rec0_*``                                                80
+west   M4     ``clk``, ``rst_n``                                          2
+west   M4     ``s_rec1_*``                                                80
+east   M4     ``m_ofs_*``                                                 73
+north  M5     ``HCLK``, ``HRESETn``                                       2
+north  M5     ``HSEL``, ``HADDR``, ``HTRANS``, ``HWRITE``, ``HSIZE``,     52
+              ``HWDATA``, ``HREADY``
+north  M5     ``HRDATA``, ``HREADYOUT``, ``HRESP``, ``irq``               35
+south  M5     ``test_mode``, ``scan_en``                                  2
+south  M5     ``scan_in[7:0]``                                            8
+south  M5     ``scan_out[7:0]``                                           8
+=====  =====  ==========================================================  ====
+
+The supply pins are described in section 4. Ports, directions and widths are
+given in the Hasselt-PAQ Interface, section 1.
+
+4 Supply
 ========
 
-The block has no metal above M7, so the top reaches its grid only at the die
-edges. The supply pins of ``VDD`` and ``VSS`` are the ends of the block's M7
-straps on the north and south edges and of its M6 straps on the east and west
-edges. The top must join the grid on all four edges, because the static drop
-budget of the block assumes feeding from all four.
+4.1 Supply pins
+---------------
 
-4 Ports and timing
-==================
+The top reaches the block's grid only at the die edges, because the block has
+no metal above M7. The pins of ``VDD`` and ``VSS`` are the last 0.5 um of the
+block's straps at the die edge. The M7 straps (0.032 um wide) end on the north
+and south edges and the M6 straps (0.288 um wide) on the east and west edges.
+The top must join every pin on all four edges, because the sign-off drop analysis
+feeds the block at exactly those points.
 
-Ports, their clocks and budgets are given in the Hasselt-PAQ Interface and in
-the constraints of the mode ``func``. The input streams enter on the west
-edge, the offset stream leaves on the east edge, AHB-Lite is on the north edge
-and the test ports are on the south edge. ``clk`` and ``hclk`` are
-asynchronous to each other. ``rst_n`` is asynchronous and is synchronized
-inside the block. ``HRESETn`` must be released synchronously to ``HCLK``.
+The straps lie on the pitches below, which give 2,704 ``VDD`` pins and
+2,706 ``VSS`` pins.
 
-5 Hand-off views
-================
+======  =====  ======================  ==================================
+Net     Layer  Strap centers (um)      Pins
+======  =====  ======================  ==================================
+VDD     M7     x = 1.232 + 0.192 k     1,194 north, 1,194 south (k = 0 to 1,193)
+VSS     M7     x = 1.296 + 0.192 k     1,194 north, 1,194 south (k = 0 to 1,193)
+VDD     M6     y = 2.128 + 1.152 k     158 east, 158 west (k = 0 to 157)
+VSS     M6     y = 1.552 + 1.152 k     159 east, 159 west (k = 0 to 158)
+======  =====  ======================  ==================================
+
+The current below is that of 86.0 mW, the power that sign-off's power check
+measured at the typical corner (0.70 V) on run r09's staged trial, which is
+122.9 mA on each rail. The power does not depend on the grid. No run has
+split the current by pin yet, so the table shares it evenly over the pins of
+each rail. The wider M6 ends can carry more than their share.
+
+.. list-table:: Supply current by edge, 86.0 mW at 0.70 V (run r09), shared evenly
+   :header-rows: 1
+   :widths: 10 10 16 22 22
+
+   * - Edge
+     - Layer
+     - Pins, VDD and VSS
+     - Current per edge, VDD and VSS
+     - Current per pin, VDD and VSS
+   * - north
+     - M7
+     - 1,194 and 1,194
+     - 54.3 mA and 54.2 mA
+     - 0.045 mA and 0.045 mA
+   * - south
+     - M7
+     - 1,194 and 1,194
+     - 54.3 mA and 54.2 mA
+     - 0.045 mA and 0.045 mA
+   * - east
+     - M6
+     - 158 and 159
+     - 7.2 mA and 7.2 mA
+     - 0.045 mA and 0.045 mA
+   * - west
+     - M6
+     - 158 and 159
+     - 7.2 mA and 7.2 mA
+     - 0.045 mA and 0.045 mA
+   * - all
+     -
+     - 2,704 and 2,706
+     - 122.9 mA and 122.9 mA
+     -
+
+4.2 Drop budget
+---------------
+
+The static drop limit is 3% of the supply on each rail (21 mV at 0.70 V). The
+drop of the chip's grid up to the strap ends adds to the drop inside the
+block, so the limit is shared between the two levels. The block's share is
+its own 3%, measured from its supply pins with every pin held at the supply.
+The top must hold the drop at the strap ends within what is left of the
+chip's budget once the block's 3% is taken, on every pin of all four edges.
+
+Run r08 read 5.03% on ``VDD`` and 5.09% on ``VSS`` (35.2 mV at the
+accumulator macro ``u_moment.acc_gen[1].u_accum.u_ram``), which is over the
+block's share. Run r08's record traces the drop to a sparse grid over the
+accumulator column, and a denser grid there can change the pins and currents
+of section 4.1.
+
+5 Reserved M7 tracks
+====================
+
+The top owns every M7 track at x = 0.016 + 0.064 i um with i divisible by 3,
+over the whole die height, for its feedthroughs. These are 1,206 tracks, from
+x = 0.016 um to x = 231.376 um at a pitch of 0.192 um. The block guarantees
+that none of its shapes, power included, lies on a reserved track in the GDS
+and in the LEF abstract. Its own M7 wires and straps use the two free tracks of
+each three, and the top can route over the block only on the reserved tracks.
+``make checks`` holds the routed DEF, the GDS and the abstract to this rule,
+and found all three clean in run r08.
+
+In run r08, 14 signal nets of the block ran on M7 beside a reserved track, for
+234.2 um in all. With a wire of the M7 width (0.032 um) on every reserved
+track over the die height, ``make feedthrough-timing`` read 0.4 ps less setup
+slack at the slow corner and 0.3 ps less hold slack at the fast corner, with
+the flow's extraction.
+
+6 Clocks and port timing
+========================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods in the two modes
+are given below. Uncertainties are given in the specification (Hasselt-PAQ
+Quality Lookahead Engine), section 7.1.
+
+=======  ======  ===========  ============
+Clock    Port    Mode func    Mode shift
+=======  ======  ===========  ============
+clk      clk     1.0 ns       10 ns
+hclk     HCLK    2.5 ns       10 ns
+=======  ======  ===========  ============
+
+6.2 Port budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The clock tree must hold the registers on
+port paths within 50 ps (5% of the clk period) of that mean at every corner.
+An input budget is the latest arrival of an input after that edge, and an
+output budget is the time that the top keeps after the output pin before its
+own capture edge. The minimum of every budget is 0 ns, so the top holds every
+input until that edge and the block changes an output only after it. Sign-off
+drives every input with a BUFx4_ASAP7_75t_L and loads every output with 5 fF.
+
+The budgets by interface are given below. Mode shift keeps the functional
+budgets of every interface except the scan ports.
+
+.. list-table:: Port budgets (maximum, in ns)
+   :header-rows: 1
+   :widths: 16 36 8 20 20
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input
+     - Output
+   * - source stream
+     - ``s_src_*``
+     - clk
+     - 0.400
+     - 0.400
+   * - trial streams
+     - ``s_rec0_*``, ``s_rec1_*``
+     - clk
+     - 0.500
+     - 0.500
+   * - offset stream
+     - ``m_ofs_*``
+     - clk
+     - 0.450
+     - 0.450
+   * - AHB-Lite
+     - inputs ``HSEL``, ``HADDR``, ``HTRANS``, ``HWRITE``, ``HSIZE``,
+       ``HWDATA``, ``HREADY``, ``HRESETn``, outputs ``HRDATA``,
+       ``HREADYOUT``, ``HRESP``, ``irq``
+     - hclk
+     - 1.000
+     - 1.000
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clk
+     - 0.500 in func, 2.000 in shift
+     - 0.500 in func, 2.000 in shift
+   * - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - hclk
+     - 0.500 in func, 2.000 in shift
+     - 0.500 in func, 2.000 in shift
+
+``rst_n`` is asynchronous and has no budget. Inside the block its paths to the
+synchronizer and its test-mode bypass are bound to one clk period.
+``test_mode`` and ``scan_en`` are static in each mode (section 8) and are not
+timed.
+
+6.3 Clock latency at the port registers
+---------------------------------------
+
+The budgets of section 6.2 count from the mean clock arrival at the block's
+registers, so the top needs that latency to place them against the block's
+clock pins. The mean arrival of clk is given below from run r08's sign-off
+clock check. Run r08 held two of the 1,079 port registers of clk outside the
+50 ps window (up to 62.0 ps after the mean at SS). Its record gives no
+latency for hclk.
+
+=======  ======  ========================  =====================
+Clock    Corner  Mean register arrival     Source
+=======  ======  ========================  =====================
+clk      SS      366.3 ps                  run r08, sign-off
+clk      TT      272.2 ps                  run r08, sign-off
+clk      FF      219.0 ps                  run r08, sign-off
+hclk     SS      in the timing models      ``paq_func_slow.lib``
+hclk     TT      in the timing models      ``paq_func_typical.lib``
+hclk     FF      in the timing models      ``paq_func_fast.lib``
+=======  ======  ========================  =====================
+
+Each Liberty model carries the latency of both clocks at its own corner. The
+clock pins ``clk`` and ``HCLK`` have timing arcs of type
+``min_clock_tree_path`` and ``max_clock_tree_path``, whose values are the
+early and late arrival of the clock at the block's registers, and the top's
+STA applies them when it reads the model. The mean lies between the two. For
+the reference register itself, ``paq_func.sdc`` names it in every port
+budget (``-reference_pin`` of ``set_input_delay`` and ``set_output_delay``).
+It is the register nearest the mean at every corner, so its clock arrival,
+timed on ``paq.v`` with ``paq.spef`` and the libraries of the corner, gives
+the mean at that corner.
+
+7 Resets
+========
+
+Every flip-flop resets synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset, so the clocks must run during a reset. The two resets are
+given below.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 8 40 20 20
+
+   * - Reset
+     - Active
+     - Assertion and release
+     - Minimum length
+     - Clocks running
+   * - ``rst_n``
+     - low
+     - asynchronous, through a two-stage synchronizer and a three-stage
+       distribution pipeline of clk
+     - 32 clk cycles
+     - clk, and HCLK for the host side
+   * - ``HRESETn``
+     - low
+     - released synchronously to HCLK, as AHB-Lite requires, and used
+       directly as a synchronous reset
+     - 16 HCLK cycles
+     - HCLK
+
+The 32 clk cycles of ``rst_n`` cover its five stages and three HCLK periods
+in which the host side observes the core reset. A core reset alone has the
+effects below.
+
+* It clears every stream, the moment, similarity, map ownership, solver,
+  summary ring and frame numbering state.
+* It clears the committed settings, so every ``tready`` stays low until a
+  commit completes after the reset.
+* It leaves the host registers as programmed. While the core is in reset,
+  reads of ``CORE_STATUS`` and ``SUM_LO`` end with an ERROR response, a commit
+  waits, and ``HOST_STATUS[0]`` is set.
+
+A host reset alone has the effects below.
+
+* No AHB-Lite transfer is accepted while ``HRESETn`` is low. An address phase
+  in the first cycle after its release is accepted.
+* The registers return to their reset values and ``irq`` drops.
+* The core keeps processing with the settings that it has.
+
+Each domain's reset state is passed to the other through a synchronizer, so a
+reset of either side returns every crossing handshake to idle. Both resets
+are defined in the specification (Hasselt-PAQ Quality Lookahead Engine),
+section 7.2, and in the Hasselt-PAQ Interface, section 3.
+
+8 Scan
+======
+
+Scan is full, in eight chains, each in one clock domain. ``test_mode`` and
+``scan_en`` are held low in mode func and high in mode shift, in which both
+clocks run at 10 ns. ``scan_en`` is also the test enable of every clock gate,
+and ``test_mode`` bypasses the reset synchronizers. The chains of run r08 are
+given below.
+
+=======  =================================  =======  ========================
+Chain    Ports                              Clock    Length (flip-flops)
+=======  =================================  =======  ========================
+0 to 5   ``scan_in[k]`` to ``scan_out[k]``  clk      1,905 each
+6        ``scan_in[6]`` to ``scan_out[6]``  clk      1,906
+7        ``scan_in[7]`` to ``scan_out[7]``  hclk     283
+=======  =================================  =======  ========================
+
+The chains hold 13,619 flip-flops in all. The order of every chain and its
+inversion parity are in the flow's scan report (``scan_chains.txt``). The
+shift simulation of ``make checks`` passed through all eight chains in run
+r08.
+
+9 Estimates
+===========
+
+The map banks (fakeram_256x64) and the accumulators (fakeregfile_64x64) have a
+typical Liberty view only. It stands in at every corner, and the arcs of the
+macros carry twice the standard derate (0.90 early and 1.10 late, against 0.95
+and 1.05 on every other cell and net). The figures below rest on that view and
+are estimates:
+
+* setup and hold of every path to or from a macro pin at every corner, in
+  sign-off and in the timing models. Run r08's worst hold, -5.63 ps at
+  the address input of map bank 2, is such a path.
+* the power of 85.8 mW, to which the power check adds an assumed 2.0 mW for
+  each fakeram_256x64 and 1.5 mW for each fakeregfile_64x64 (22.0 mW for the
+  twelve macros), and with it the supply currents of section 4.1 and the drop
+  of section 4.2.
+
+10 Hand-off views
+=================
 
 ``make views`` writes the views below from the final database into
 ``build/flow/results/asap7/paq/base/views``. The main Liberty models and
@@ -70,7 +406,6 @@ main set. The nofeed sessions read the same constraints, but they can pick
 other reference registers for the port budgets, because the registers' clock
 arrivals move with the parasitics.
 
-=========================  ====================================================
 File                       Contents
 =========================  ====================================================
 paq.lef                    abstract with the supply pins and the reserved M7
@@ -89,6 +424,65 @@ paq_nofeed.spef            parasitics of the final layout without them
 paq_func.sdc               constraints of mode func, as timed in the models
 paq_shift.sdc              constraints of mode shift, as timed in the models
 =========================  ====================================================
+=======
+The Liberty models and the SPEF are written with a wire on every reserved M7
+track, which stands in for the top's feedthroughs. A set without those wires
+is kept beside them, named ``paq_*_nofeed.lib`` and ``paq_nofeed.spef``.
+The views are listed below with the command and the run that made each.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - File
+     - Contents
+     - Made by
+   * - ``paq.lef``
+     - abstract with the supply pins and the reserved M7 tracks free
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_func_slow.lib``
+     - timing model of mode func at SS, with the feedthrough wires
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_func_fast.lib``
+     - timing model of mode func at FF, with the feedthrough wires
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_func_typical.lib``
+     - timing model of mode func at TT, with the feedthrough wires
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_shift_*.lib``
+     - the same three corners for mode shift
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_*_nofeed.lib``
+     - the six timing models without the feedthrough wires
+     - ``make views``, run r09 (staged trial)
+   * - ``paq.v``
+     - netlist without physical-only cells
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_phys.v``
+     - netlist with the physical-only cells (taps and fillers)
+     - ``make views``, run r09 (staged trial)
+   * - ``paq.spef``
+     - parasitics of the final layout, with the feedthrough wires
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_nofeed.spef``
+     - parasitics of the final layout without the feedthrough wires
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_func.sdc``
+     - constraints of mode func, as timed in the models
+     - ``make views``, run r09 (staged trial)
+   * - ``paq_shift.sdc``
+     - constraints of mode shift, as timed in the models
+     - ``make views``, run r09 (staged trial)
+   * - ``6_final.gds``
+     - layout, with nothing above M7 (no V7, M8, V8 or M9 shape), in
+       ``build/flow/results/asap7/paq/base``
+     - ``make finish``, run r09 (staged trial)
+
+The views of run r09 come from its staged trial, on r08's grid, and stand
+in until a whole run at the release commit writes them again. On that
+database the feedthrough wires added 0.16 pF to the extracted 60.7 pF, made
+the worst clock-to-output of the models 1.5 to 2.7 ps longer and the worst
+input hold constraint 1.0 to 1.8 ps larger.
 
 The total capacitance of both extractions is reported in
 ``views_spef_feed.rpt`` and ``views_spef_nofeed.rpt`` under the flow's

@@ -702,13 +702,21 @@ The registers on port paths must lie within 5% of the period (50 ps) of
 their clock's mean arrival at every corner, and the clock-pin slew must be
 at most 60 ps at the typical corner. After the macro buffers, each port
 register more than 35 ps from the mean at either corner, with placement
-parasitics, moves to the nearest leaf net whose registers arrive within
-10 ps of the mean, at most three registers to a net. The new net must hang
-from the same clock root as the old one (the first cell above the leaf that
-is not a buffer or inverter, that is the same clock gate, or the clock port),
-since a move across gates changes the register's enable: run r07 moved 36
-solver registers across gates, and sign-off's equivalence check and gate-level
-simulation failed on them. The constraints are then
+parasitics, gets a BUFx4 leaf buffer of its own beside it, at most three
+registers to a buffer. The buffer is fed from the feed net of the nearest
+leaf buffer whose registers arrive within 10 ps of the mean. That feed net
+must hang from the same clock root as the register's own leaf (the first
+cell above the leaf that is not a buffer or inverter, that is the same clock
+gate, or the clock port), since a move across gates changes the register's
+enable: run r07 moved 36 solver registers across gates, and sign-off's
+equivalence check and gate-level simulation failed on them. A feed net takes
+at most three such buffers, none further than 50 um from its leaf buffer,
+because each buffer's input wire slows every leaf under that feed: run r09
+hung 15 on one feed with wires of 66 to 105 um, and sign-off then read the
+solver's port registers up to 103.9 ps late. Moving a register itself onto a
+far leaf net, as run r08 did, left 30 clock pins of that net at 141 ps of
+slew. A register with no feed within the bound stays on its own leaf.
+The constraints are then
 read again, so that the port budgets count from the registers' mean clock
 arrival with the built tree.
 
@@ -737,7 +745,9 @@ routed database by swapping cells between their LVT and SLVT flavours, which
 share footprint and pin shapes in the kit, so that no cell moves and no wire
 changes. The stage times the block with the flow's own extraction read at
 both corners. The driver of each input pin over 300 ps of slew becomes SLVT
-(the kit's limit is 320 ps); every LVT cell on a path under 2 ps of setup
+(the kit's limit is 320 ps), kept only if no pin of its net gets a slower
+slew at either corner, since on run r08 a swap made for the slow corner left
+18 pins at 331.6 ps at the fast one; every LVT cell on a path under 2 ps of setup
 slack becomes SLVT, the capture register included; on a path under 6 ps of
 hold slack the SLVT cell nearest the endpoint that keeps 22 ps of setup slack
 becomes LVT, one cell a path a round. Where a path under the setup margin
@@ -752,9 +762,29 @@ gains, the worst hold slack does not fall and setup holds. The stage's
 session only chooses the swaps: its extraction rewrites the routed wires in
 the database it holds (on run r08 the router's patch rectangles were lost,
 and sign-off's lvs found 12 wire ends missing from the GDS), so a second
-session makes the listed swaps on the router's own database. The margins cover the difference
-between the flow's extraction and sign-off's: on run r07 the flow read setup
-1.6 ps worse and fast-corner hold 1.9 ps better than sign-off. Placement-based
+session makes the listed swaps on the router's own database.
+
+The margins follow the measured difference between the flow's timing and
+sign-off's, given below for the worst endpoint of each run.
+
+======  ==================  ==================  ==================  ==================
+Run     Setup, flow         Setup, sign-off     Hold FF, flow       Hold FF, sign-off
+======  ==================  ==================  ==================  ==================
+r07     1.6 ps worse        reference           1.9 ps better       reference
+r08     -0.36 ps            +1.70 ps            -5.69 ps            -5.63 ps
+r09     -20.91 ps           -17.21 ps           -10.42 ps           -9.61 ps
+======  ==================  ==================  ==================  ==================
+
+The flow's extraction reads setup 1.6 to 3.7 ps worse than sign-off, so the
+ECO's 2 ps setup margin leaves sign-off at or above the flow's figure. Hold at
+the fast corner agrees within 1.9 ps either way, which the 6 ps hold margin
+covers. The larger gap lies between global route and the routed block: with
+10 ps of hold margin at global route, run r08's bank inputs fell to -7.1 ps
+after detailed routing and run r09's worst register pair to -10.4 ps, a loss of
+17 to 20 ps. The macro inputs therefore carry 15 ps of extra hold margin in
+the repairs after the tree and after global route (``macro_hold.tcl``), and
+run r09 met hold at every macro input; the register pairs have no such
+margin yet. Placement-based
 repair with a new detailed route was tried first and dropped: on runs r06 and
 r07 the router routed every net again over the existing wires, and counted
 about two million violations in its first pass.
