@@ -142,9 +142,37 @@ um2 without macros.
      - see the record
      - see the log
      - r08_clean_checkout.rst
+   * - r09 grid trials (four grids)
+     - global placement, flow's drop analysis
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - r09_closure_trials.rst
+   * - r09 staged trial, r08's grid
+     - final database; sign-off slack, clocks, electrical, lvs, routing,
+       drc, power and drop
+     - -17.2 (sign-off timing)
+     - -40.3
+     - -9.6 (FF, sign-off)
+     - 0
+     - 0 router violations; drc, lvs and routing clean in sign-off
+     - see the log
+     - r09_closure_trials.rst
+   * - r10 make signoff, clean clone, denser grid
+     - detailed route (not converged)
+     - -68.2 (global route)
+     - -569.4
+     - 10.0 (global route)
+     - 0
+     - 374 router violations after 65 passes
+     - see the log
+     - r10_new_grid.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
-is that of run r08 (runs/paq_routed.png, from make image on its final
+is that of run r09's staged trial (runs/paq_routed.png, from make image on its final
 database).
 
 Hold figures before the clock tree are with ideal clocks and are not repaired

@@ -7,45 +7,49 @@ that every block reaches one quality target while the frame's mean offset stays
 rate neutral. The engine is one flat hard block, level `paq`, on ASAP7 with
 seven metal layers (M1 to M7) and a 1.0 GHz core clock, with twelve SRAM macros.
 
-![Routed layout of paq, run r08](runs/paq_routed.png)
+![Routed layout of paq, run r09 staged trial on r08's grid](runs/paq_routed.png)
 
 The block is **not signed off**. The first full pass, run r05, took the full
 design from the RTL through clock trees, routing and GDS to the hand-off views
 and a whole sign-off run in both modes (`func` and `shift`) at every corner.
-Runs r06 and r07 then routed the block without a single router violation,
-after the accumulator column was put on the M4 track grid; r07 is the first
-run on the frozen RTL. Run r08 is `make signoff` from a clean checkout: the
-flow, the views, the project's checks (all pass) and the whole sign-off run
-(`SIGNOFF FAIL`, with the misses below). Every item that fails in sign-off
-stands in `signoff/pending` with its figure and cause. The block is one flat
-level, so its sign-off timing is flat timing.
+Run r08 is `make signoff` from a clean checkout (`SIGNOFF FAIL`, 20 checks
+passed). Run r09 tried the fixes for its misses, a denser grid at placement
+and the tree, hold, fanout and ECO fixes in a staged trial on r08's grid.
+Run r10 took the denser grid through `make signoff` from a clean clone as far
+as detailed routing, which did not converge over the accumulator column.
+Every item that fails in sign-off stands in `signoff/pending` with its figure
+and cause. The block is one flat level, so its sign-off timing is flat
+timing.
 
 ## Targets and results
 
-Each figure names the run that gave it (see `runs/README.rst`).
+Each figure names the run that gave it (see `runs/README.rst`) and the
+commit at which that run's flow started. Run r09's staged trial ran its
+stages at the commits from "Locked limits with the outline goals" to "Global
+route with resistance-aware layer assignment", as its record lists.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: setup met, worst +1.7 ps, in both modes at every corner | r08 |
-| Fabric clock `hclk` | 400 MHz | met in sign-off timing | r05 |
-| Hold, every mode and corner | 0 ps or more | sign-off timing: -5.63 ps at three inputs of map bank 2 at FF (func and shift), every other endpoint met; -0.54 ps at one with the ECO's macro clock phase on a copy of the route | r08 |
-| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,648 synthesized cells; 103,573 cells in the final layout | r08 |
-| Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 |
-| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen), 46.32% at placement (r05), 45.60% (r07) | r05, r07 |
-| Layers | M1 to M7, reserved M7 tracks free | routed DEF, GDS and abstract clean on every reserved track and above M7 | r08, `make checks` |
-| Vt | SLVT at most 32% of instances | 10.2% of the routed instances | r08, `make checks` |
-| Routing | no violation | 0 router violations and 0 antenna violations after 8 passes; sign-off routing check passes | r06, r07, r08 |
-| Supply drop | at most 3% (locked limit), fed at the die-edge strap ends | 5.03% on VDD, 5.09% on VSS at the accumulator macros | r08 |
-| Clock-pin slew and port skew | at most 60 ps at TT; port registers within 50 ps of the mean | 30 clock pins up to 141.4 ps and one port register 62.0 ps late, on one leaf net of the solver's gated clock | r08 |
-| Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | bench `test=workload` |
-| Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | bench `test=workload` |
-| Sustained frame | ingest plus at most 3,500 | ingest plus 1 | bench `test=workload` |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: -17.2 ps at the solver's multiplier (5 endpoints, r09 staged); +1.7 ps in r08 | r09, r08 | staged, `270e77f` |
+| Fabric clock `hclk` | 400 MHz | met in sign-off timing | r09, r08 | staged, `270e77f` |
+| Hold, every mode and corner | 0 ps or more | sign-off timing: -9.6 ps between two moment-unit registers at FF (2 endpoints); the map-bank inputs that missed by 5.63 ps in r08 meet hold | r09 | staged |
+| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,648 synthesized cells; 103,573 cells in the final layout | r08 | `270e77f` |
+| Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 | `521a02e` |
+| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen), 46.32% at placement (r05), 45.60% (r07) | r05, r07 | `d35e08c`, `81d63ef` |
+| Layers | M1 to M7, reserved M7 tracks free | routed DEF, GDS and abstract clean on every reserved track and above M7 | r08, `make checks` | `270e77f` |
+| Vt | SLVT at most 32% of instances | 10.2% of the routed instances | r08, `make checks` | `270e77f` |
+| Routing, DRC and LVS | no violation; no DRC class beyond a stock block's | sign-off routing, drc and lvs clean (r09 staged, r08's grid); the denser grid left the router with 374 violations over the accumulator column after 65 passes (r10) | r09, r10 | staged, `1cd3cae` |
+| Data slew | at most 320 ps | no pin over the limit; the ECO found no driver over 300 ps | r09 | staged |
+| Supply drop | at most 3% (locked limit), fed at the die-edge strap ends | 5.03% on VDD, 5.09% on VSS with r08's grid (r09's routed database); the denser grid read 0.54 of that in the flow's analysis of the tree database (about 2.7% scaled), with no sign-off figure yet (r10) | r09, r10 | staged, `1cd3cae` |
+| Clock-pin slew and port skew | at most 60 ps at TT; port registers within 50 ps of the mean | 76.5 ps at one clock pin and 8 port registers up to 103.9 ps late, from the first version of the port leaf buffers | r09 | staged |
+| Power | (estimate) | 86.0 mW at TT | r09 | staged |
+| Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | bench `test=workload` | `81d63ef` |
+| Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | bench `test=workload` | `81d63ef` |
+| Sustained frame | ingest plus at most 3,500 | ingest plus 1 | bench `test=workload` | `81d63ef` |
 
 Figures from the bench come from the bench check of the sign-off on the RTL.
-Layout and timing figures of r05 and r08 come from their sign-off runs and
-from `make checks`; those of r06 and r07 from the flow's logs and from the
-sign-off runs described in `runs/r06_column_on_track.rst` and
-`runs/r07_frozen_rtl.rst`; r08's in `runs/r08_clean_checkout.rst`.
+Layout and timing figures come from the sign-off runs of the runs named and
+from `make checks`, as their records in `runs/` give them.
 
 ## Status
 
@@ -54,17 +58,18 @@ LANES = 4, the top-level bench (all eleven runs pass on the RTL, the mutant
 check catches 30 of 30 over all modules and 17 of 20 in control logic, and
 coverage reaches 99.7% of lines and 99.7% of branches), the seven-layer
 technology set-up, the floorplan, scan insertion in eight chains, the clock
-trees, global and detailed routing without violation, the hand-off views and
+trees, global and detailed routing without violation on r08's grid, the
+hand-off views (with and without the top's feedthrough wires, run r09) and
 the project's own checks.
 
-Open (see `runs/r08_clean_checkout.rst` and `signoff/pending`):
+Open (see `runs/r09_closure_trials.rst`, `runs/r10_new_grid.rst` and `signoff/pending`):
 
-- Run r08, `make signoff` from a clean checkout, gave `SIGNOFF FAIL` with these misses, each in `signoff/pending`: hold -5.63 ps at three inputs of map bank 2 (FF, both modes); 18 pins of one 84-load net up to 331.6 ps of slew at FF (limit 320); one port register 62.0 ps after the clk mean and 30 clock pins up to 141.4 ps of slew at TT on the leaf net that the port balance loaded; supply drop 5.03% and 5.09% (limit 3%) at the accumulator macros; and lvs, drc and routing misses (12 wire ends missing from the GDS, 24,571 V1 enclosure markers, 31,429 M2 minimum-area markers and corner spacing markers) that came from the ECO stage writing its own session's database, whose extraction had rewritten the router's wires.
-- Since r08, the ECO stage only lists its swaps, and `flow/scripts/eco_apply.tcl` makes them on the router's own database; a macro clock phase mends most of the bank hold (-0.54 ps on a copy of r08's route). Neither has had a whole `make signoff` run yet.
-- The timing ECO stage (`make eco`, part of `make flow`) swaps cells between their LVT and SLVT flavours on the routed database, so that no wire changes. Placement-based repair with a new detailed route was dropped: on r06 and r07 the router routed every net again over the existing wires (about two million violations in its first pass).
-- Equivalence, the RTL comparison, the gate-level runs and power pass on r08; on r07 they failed because the tree's port balance had moved 36 solver registers across clock gates, which is fixed.
-- Timing with the top's feedthroughs on the reserved M7 tracks: 0.4 ps of setup at the slow corner and 0.3 ps of hold at the fast one on r08's layout, with no slack left to cover them (see `signoff/pending`).
-- On a copy of r08's route with the current ECO, sign-off's lvs and routing pass and hold is -0.54 ps; drc was not run on it.
+- Run r09's staged trial of the closure fixes (r08's grid) passed sign-off's lvs, drc, routing and electrical checks: the ECO's swaps are now made on the router's own database, and the fanout limit of 32 with a 20% slew margin left no data pin near the slew limit. The extra hold margin at the macro inputs removed the bank hold misses. Its misses: setup -17.2 ps at the solver's multiplier, hold -9.6 ps between two registers of the moment unit (FF), port skew 103.9 ps and one clock pin at 76.5 ps of slew, both from the first, unbounded version of the port leaf buffers.
+- The supply drop of r08's grid is 5.03% (sign-off on r09's routed database, the same as r08). The denser grid (every free M7 track and half of M6) read 0.54 of that drop in the flow's analysis of the tree database (run r10), about 2.7% when scaled to sign-off.
+- Run r10 (`make signoff` from a clean clone with the denser grid) did not reach a whole sign-off. Global route with the stock layer assignment missed setup by 308 ps; resistance-aware assignment, now in the flow, brought it to -68 ps. The detailed router then did not converge over the accumulator column, where the denser M6 and the macro grid's M5 straps leave the column's buses too little metal.
+- The worst setup path after the tree runs between two branches of the similarity clock gate's tree (`u_similarity.moment_vt[2]` to `ratio_cden[31]`), whose arrivals differ by 70 ps. No flavour swap can pay for it; the tree needs balancing there.
+- Port registers that the tree leaves more than 35 ps from the clk mean get leaf buffers of their own, at most three to a feed net and none over 50 um away. In r10, 39 of 50 such registers had no feed within that bound.
+- Timing with the top's feedthroughs on the reserved M7 tracks: on r09's database the wires cost 1.5 ps of setup at the slow corner and moved hold by +0.3 ps at the fast one (see `signoff/pending`).
 
 ## RTL freeze
 
