@@ -158,11 +158,13 @@ its own 3%, measured from its supply pins with every pin held at the supply.
 The top must hold the drop at the strap ends within what is left of the
 chip's budget once the block's 3% is taken, on every pin of all four edges.
 
-Run r08 read 5.03% on ``VDD`` and 5.09% on ``VSS`` (35.2 mV at the
-accumulator macro ``u_moment.acc_gen[1].u_accum.u_ram``), which is over the
-block's share. Run r08's record traces the drop to a sparse grid over the
-accumulator column, and a denser grid there can change the pins and currents
-of section 4.1.
+With r08's grid, sign-off read 5.03% on ``VDD`` and 5.09% on ``VSS`` (35.2 mV
+at the accumulator macro ``u_moment.acc_gen[1].u_accum.u_ram``, runs r08 and
+r09), which is over the block's share. The grid of section 4.1 (every free M7
+track and half of M6) read 0.54 of that drop in the flow's analysis after the
+tree (run r10), about 19 mV (2.7%) when scaled to sign-off. It has no
+sign-off figure yet, and it may still change over the accumulator column,
+where run r10's router did not converge.
 
 5 Reserved M7 tracks
 ====================
