@@ -135,4 +135,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/macro_hold.tcl
 export ENABLE_RESISTANCE_AWARE = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The detailed router stops after 30 passes, a bound on the run's time. Run
+# r09's router (r08's grid) had no violation left after its 9th pass; run
+# r10's, which did not converge, held 142 to 1,301 violations from its 16th
+# pass to its 64th and took 2 h 12 min.
+export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_REPORT_METRICS    = 1

@@ -101,7 +101,7 @@ global_connect
 # source, with placement parasitics.
 set port_limit_ps  35.0
 set port_target_ps 10.0
-set port_net_moves 3
+set port_net_moves 8
 
 # Each new buffer's input wire loads the feed net of the on-time leaf
 # buffers, and slows every leaf under it. A feed takes at most
@@ -110,6 +110,15 @@ set port_net_moves 3
 # net with wires of 66 to 105 um.
 set ::port_feed_buffers  3
 set ::port_feed_distance 50.0
+
+# A late register joins a port leaf buffer of its root within
+# port_join_distance um, up to port_net_moves registers a buffer, as a leaf
+# buffer of the tree drives 9 to 12. Run r10's tree stage, at three a buffer
+# within 10 um, moved 11 of 50 late registers; a tree-stage trial on r10's
+# placement with these bounds and the buffer one level up (port_balance.tcl)
+# moved 20. The other 30 have no on-time leaf buffer and no upper tree
+# buffer within port_feed_distance.
+set ::port_join_distance 30.0
 
 source [file join [file dirname [info script]] port_balance.tcl]
 

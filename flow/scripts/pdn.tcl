@@ -16,14 +16,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap sizes
 # ----------------------------------------------------------------------------
 
-# Metal share of the two rails together: a fifth of M5, half of M6 and
-# every free M7 track. Run r08's grid (a quarter of M6 and a third of the
-# free M7 tracks) dropped 5.0% at sign-off against the 3% limit; the flow's
-# drop analysis at placement read this grid's dome at 0.52 of that one's.
+# Metal share of the two rails together: a fifth of M5, about half of M6
+# and every free M7 track. Run r08's grid (a quarter of M6 in 0.288 um
+# straps at 2.304 um, a third of the free M7 tracks) dropped 5.0% at
+# sign-off against the 3% limit. Run r10's half of M6 in 0.288 um straps at
+# 1.152 um left signal channels of 0.288 um between the straps, and the
+# detailed router did not converge over the accumulator column. The M6
+# straps are therefore 0.544 um wide (a width of the layer's width table) at
+# r08's 2.304 um pitch: the same number of straps and crossings as r08, with
+# channels of 0.608 um. The flow's drop analysis at global placement (run
+# r11's grid trials) read the dome of VDD at 0.56 of r08's grid, against
+# 0.54 for r10's grid and 0.74 for r08's M6 with every free M7 track.
 set m5_width   0.216
 set m5_pitch   2.160
-set m6_width   0.288
-set m6_pitch   1.152
+set m6_width   0.544
+set m6_pitch   2.304
 
 # M7 straps are single-track wires on the free tracks only. VDD and VSS
 # take the two free tracks of every reserved period.

@@ -63,6 +63,29 @@ proc paq_clock_root { net } {
   utl::error FLW 946 "cts_post: no clock root found above [$net getName]"
 }
 
+# The net one level above a leaf net's feed: the input net of the buffer
+# that drives the feed net of the leaf buffer, with that buffer's location,
+# or "" where either driver is not a buffer
+proc paq_feed_above { leaf_net } {
+  set net $leaf_net
+  for { set level 0 } { $level < 2 } { incr level } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+  }
+  lassign [$inst getLocation] x y
+  return [list $net $x $y]
+}
+
 proc paq_balance_ports { limit_ps target_ps net_moves } {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -128,12 +151,16 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
         continue
       }
       set off 0.0
+      set after 0.0
       foreach corner $corner_names {
-        set off [expr { max($off, abs([dict get $corners $corner] - $mean($corner)) * 1e12) }]
+        set delta [expr { ([dict get $corners $corner] - $mean($corner)) * 1e12 }]
+        set off [expr { max($off, abs($delta)) }]
+        set after [expr { max($after, $delta) }]
       }
       if { $off <= $limit_ps } {
         continue
       }
+      set is_late [expr { $after > $limit_ps }]
       incr late
       set iterm [sta::sta_to_db_pin $pin]
       set inst  [$iterm getInst]
@@ -145,7 +172,8 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
       foreach entry $buffers {
         lassign $entry buffer bx by buffer_root
         set d [expr { abs($bx - $rx) + abs($by - $ry) }]
-        if { $buffer_root eq $root && $d <= 10000 && $loads($buffer) < $net_moves } {
+        if { $buffer_root eq $root && $d <= $::port_join_distance * 1000 && $loads($buffer) < $net_moves
+             && ($is_late || $kind($buffer) ne "up") } {
           set target $buffer
           break
         }
@@ -172,6 +200,26 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
             set feed_d $d
           }
         }
+        # A late register with no on-time leaf buffer in reach: a buffer fed
+        # one level above its own leaf buffer, from the input net of the
+        # buffer that drives the leaf buffer's feed, which skips one stage of
+        # the tree. In run r10, 39 of 50 late port registers of the solver
+        # had no leaf buffer within 10 ps of the mean within 50 um.
+        set kind_new ""
+        if { $feed eq "" && $is_late } {
+          set up [paq_feed_above [$iterm getNet]]
+          if { $up ne "" } {
+            lassign $up candidate ux uy
+            set feed_name [$candidate getName]
+            set d [expr { abs($ux - $rx) + abs($uy - $ry) }]
+            if { (![info exists feed_loads($feed_name)] || $feed_loads($feed_name) < $::port_feed_buffers)
+                 && $d <= $::port_feed_distance * 1000 } {
+              set feed $candidate
+              set feed_d $d
+              set kind_new "up"
+            }
+          }
+        }
         if { $feed eq "" } {
           utl::warn FLW 947 [format "cts_post: no on-time leaf buffer under %s within %.0f um with a free feed for %s" \
             $root $::port_feed_distance $inst_name]
@@ -187,10 +235,16 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
         $buffer setLocation $rx $ry
         $buffer setPlacementStatus PLACED
         set loads($target) 0
+        set kind($target) $kind_new
         lappend buffers [list $target $rx $ry $root]
         incr index
-        utl::info FLW 950 [format "cts_post: %s from %s (%.1f um to its nearest on-time leaf buffer)" \
-          $target [$feed getName] [expr { $feed_d / 1000.0 }]]
+        if { $kind_new eq "up" } {
+          utl::info FLW 951 [format "cts_post: %s from %s, one level above the leaf buffer (%.1f um to its driver)" \
+            $target [$feed getName] [expr { $feed_d / 1000.0 }]]
+        } else {
+          utl::info FLW 950 [format "cts_post: %s from %s (%.1f um to its nearest on-time leaf buffer)" \
+            $target [$feed getName] [expr { $feed_d / 1000.0 }]]
+        }
       }
 
       set from [[$iterm getNet] getName]
