@@ -58,7 +58,7 @@ place-global: tech
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-.PHONY: cts route eco finish gds flow
+.PHONY: cts route eco eco-hold finish gds flow
 
 cts: tech
 	@test -f $(FLOW_RESULTS)/3_place.odb || { echo "cts: no 3_place.odb, run make place first"; exit 1; }
@@ -83,9 +83,23 @@ eco: tech
 	test -f $(FLOW_RESULTS)/5_route_pre_eco.odb || { \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_pre_eco.sdc; }
-	rm -f $(FLOW_RESULTS)/5_4_eco_swaps.txt
+	rm -f $(FLOW_RESULTS)/5_4_eco_swaps.txt $(FLOW_RESULTS)/5_route_pre_hold.*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+
+# Delay buffers at the hold misses that the swaps leave (flow/scripts/
+# eco_hold.tcl), legalized and routed incrementally on the routed block.
+# The swapped database is kept as 5_route_pre_hold.odb, so that the stage
+# can run again from it.
+eco-hold: tech
+	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "eco-hold: no 5_route.odb, run make eco first"; exit 1; }
+	test -f $(FLOW_RESULTS)/5_route_pre_hold.odb || { \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_hold.odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_pre_hold.sdc; }
+	rm -f $(FLOW_RESULTS)/5_6_eco_hold.*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
+	cp $(FLOW_RESULTS)/5_6_eco_hold.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_6_eco_hold.sdc $(FLOW_RESULTS)/5_route.sdc
 
 finish: tech
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "finish: no 5_route.odb, run make route first"; exit 1; }
@@ -101,6 +115,7 @@ flow:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) eco
+	$(MAKE) eco-hold
 	$(MAKE) finish
 
 .PHONY: views check-views

@@ -91,20 +91,20 @@ given in the Hasselt-PAQ Interface, section 1.
 The top reaches the block's grid only at the die edges, because the block has
 no metal above M7. The pins of ``VDD`` and ``VSS`` are the last 0.5 um of the
 block's straps at the die edge. The M7 straps (0.032 um wide) end on the north
-and south edges and the M6 straps (0.288 um wide) on the east and west edges.
+and south edges and the M6 straps (0.544 um wide) on the east and west edges.
 The top must join every pin on all four edges, because the sign-off drop analysis
 feeds the block at exactly those points.
 
-The straps lie on the pitches below, which give 2,704 ``VDD`` pins and
-2,706 ``VSS`` pins.
+The straps lie on the pitches below, which give 2,546 ``VDD`` pins and
+2,548 ``VSS`` pins.
 
 ======  =====  ======================  ==================================
 Net     Layer  Strap centers (um)      Pins
 ======  =====  ======================  ==================================
 VDD     M7     x = 1.232 + 0.192 k     1,194 north, 1,194 south (k = 0 to 1,193)
 VSS     M7     x = 1.296 + 0.192 k     1,194 north, 1,194 south (k = 0 to 1,193)
-VDD     M6     y = 2.128 + 1.152 k     158 east, 158 west (k = 0 to 157)
-VSS     M6     y = 1.552 + 1.152 k     159 east, 159 west (k = 0 to 158)
+VDD     M6     y = 2.704 + 2.304 k     79 east, 79 west (k = 0 to 78)
+VSS     M6     y = 1.552 + 2.304 k     80 east, 80 west (k = 0 to 79)
 ======  =====  ======================  ==================================
 
 The current below is that of 86.0 mW, the power that sign-off's power check
@@ -125,26 +125,26 @@ each rail. The wider M6 ends can carry more than their share.
    * - north
      - M7
      - 1,194 and 1,194
-     - 54.3 mA and 54.2 mA
-     - 0.045 mA and 0.045 mA
+     - 57.6 mA and 57.6 mA
+     - 0.048 mA and 0.048 mA
    * - south
      - M7
      - 1,194 and 1,194
-     - 54.3 mA and 54.2 mA
-     - 0.045 mA and 0.045 mA
+     - 57.6 mA and 57.6 mA
+     - 0.048 mA and 0.048 mA
    * - east
      - M6
-     - 158 and 159
-     - 7.2 mA and 7.2 mA
-     - 0.045 mA and 0.045 mA
+     - 79 and 80
+     - 3.8 mA and 3.9 mA
+     - 0.048 mA and 0.048 mA
    * - west
      - M6
-     - 158 and 159
-     - 7.2 mA and 7.2 mA
-     - 0.045 mA and 0.045 mA
+     - 79 and 80
+     - 3.8 mA and 3.9 mA
+     - 0.048 mA and 0.048 mA
    * - all
      -
-     - 2,704 and 2,706
+     - 2,546 and 2,548
      - 122.9 mA and 122.9 mA
      -
 

@@ -662,19 +662,44 @@ every free M7 track, M6 half, M5 two fifths            0.47
 =====================================================  ==============
 
 Doubling M5 gains a tenth and takes two fifths of the vertical signal layer
-that the bank read buses need, and a denser M6 gains little more, so the
-grid uses every free M7 track and half of M6. Scaled by r08's sign-off
-figure, it should drop about 18 mV (2.6%). The flow's analysis gave 205 mW at
-a global toggle rate of 0.1 (2.4 times sign-off's power) and read r08's
-grid at 97 mV, 2.76 times sign-off's drop, so per unit of power it reads
-about 15% more drop than sign-off. With every free M7 track carrying supply,
-no signal routes on M7 over the core.
+that the bank read buses need, and a denser M6 gains little more, so run r10
+used every free M7 track and half of M6, in 0.288 um straps at 1.152 um. The
+flow's analysis gave 205 mW at a global toggle rate of 0.1 (2.4 times
+sign-off's power) and read r08's grid at 97 mV, 2.76 times sign-off's drop,
+so per unit of power it reads about 15% more drop than sign-off. With every
+free M7 track carrying supply, no signal routes on M7 over the core.
+
+Run r10's detailed router did not converge over the accumulator column: the
+M6 straps left signal channels of only 0.288 um between them there. The grid
+trials of run r11 (same procedure, timing-driven global placement; VDD's
+dome, relative to r08's grid in the same trial) kept the M6 share and changed
+the straps' shape:
+
+==========================================================  ==============
+Grid                                                        Dome, relative
+==========================================================  ==============
+r08                                                         1.00
+r10: every free M7 track, M6 half in 0.288 um at 1.152 um   0.54
+every free M7 track, M6 in r08's 0.288 um at 2.304 um       0.74
+the same, M5 two fifths                                     0.67
+the same, the macro grids' M5 two fifths                    0.72
+every free M7 track, M6 0.416 um at 2.304 um                0.64
+every free M7 track, M6 0.544 um at 2.304 um                0.56
+==========================================================  ==============
+
+M6 carries the current in from the east and west edges, and only its share
+moves the dome; M5 and the macro grids gain little. The grid therefore keeps
+about half of M6 in 0.544 um straps (a width of M6's width table) at r08's
+pitch: as many straps and M5 crossings as r08, with signal channels of
+0.608 um. Scaled by r08's sign-off figures, it should drop about 20 mV
+(2.8%) on VDD; on VSS its dome read 0.59 of r08's (r10's grid 0.56), which
+scales to 3.0%, on the limit.
 
 ==========  ========  ==============================
 Layer       Width     Pitch of a VDD and VSS pair
 ==========  ========  ==============================
 M5          0.216 um  2.160 um
-M6          0.288 um  1.152 um
+M6          0.544 um  2.304 um
 M7          0.032 um  0.192 um
 ==========  ========  ==============================
 
@@ -702,9 +727,11 @@ The registers on port paths must lie within 5% of the period (50 ps) of
 their clock's mean arrival at every corner, and the clock-pin slew must be
 at most 60 ps at the typical corner. After the macro buffers, each port
 register more than 35 ps from the mean at either corner, with placement
-parasitics, gets a BUFx4 leaf buffer of its own beside it, at most three
-registers to a buffer. The buffer is fed from the feed net of the nearest
-leaf buffer whose registers arrive within 10 ps of the mean. That feed net
+parasitics, gets a BUFx4 leaf buffer of its own beside it. A register joins
+a port buffer of its clock root within 30 um if that buffer has fewer than
+eight registers (a leaf buffer of the tree drives 9 to 12). A new buffer is
+fed from the feed net of the nearest leaf buffer whose registers arrive
+within 10 ps of the mean. That feed net
 must hang from the same clock root as the register's own leaf (the first
 cell above the leaf that is not a buffer or inverter, that is the same clock
 gate, or the clock port), since a move across gates changes the register's
@@ -715,7 +742,12 @@ because each buffer's input wire slows every leaf under that feed: run r09
 hung 15 on one feed with wires of 66 to 105 um, and sign-off then read the
 solver's port registers up to 103.9 ps late. Moving a register itself onto a
 far leaf net, as run r08 did, left 30 clock pins of that net at 141 ps of
-slew. A register with no feed within the bound stays on its own leaf.
+slew. A late register with no on-time leaf buffer within the bound gets a
+buffer fed one level above its own leaf buffer, from the input net of the
+tree buffer that drives the leaf buffer's feed, which skips one stage of the
+tree, under the same bounds. A register with neither stays on its own leaf:
+run r11's tree stage found 39 port registers of the solver over 35 ps (up to
+54.4 ps among those that moved) and moved 24 of them.
 The constraints are then
 read again, so that the port budgets count from the registers' mean clock
 arrival with the built tree.
@@ -784,7 +816,22 @@ after detailed routing and run r09's worst register pair to -10.4 ps, a loss of
 17 to 20 ps. The macro inputs therefore carry 15 ps of extra hold margin in
 the repairs after the tree and after global route (``macro_hold.tcl``), and
 run r09 met hold at every macro input; the register pairs have no such
-margin yet. Placement-based
-repair with a new detailed route was tried first and dropped: on runs r06 and
-r07 the router routed every net again over the existing wires, and counted
-about two million violations in its first pass.
+margin in the repairs.
+
+A register pair with no data cell between them has nothing that a flavour
+swap can slow. A second ECO stage (``eco_hold.tcl``) therefore puts delay
+buffers (BUFx2, LVT) in front of every endpoint that still misses hold by the
+6 ps margin at either corner after the swaps, up to four in a chain, each
+kept only if the endpoint's setup slack stays at or above the 2 ps margin. It
+times the block with the swap stage's extraction, removes the fill cells,
+legalizes the new cells with every other cell locked, takes the wires off the
+nets whose pins changed, and routes them again with the global router's
+incremental mode and the detailed router, then places the fill cells again.
+On run r09's staged database it put 45 buffers at 39 endpoints; the detailed
+router needed five passes (293 violations in the first, none after the
+fifth), and sign-off then read hold at +5.0 ps at FF in both modes, where it
+had read -9.6 ps, with setup, lvs and routing unchanged (run r11's side
+trial). Placement-based repair with a complete new detailed route was tried
+first and dropped: on runs r06 and r07 the router routed every net again over
+the existing wires, and counted about two million violations in its first
+pass.

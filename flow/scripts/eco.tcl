@@ -26,21 +26,8 @@
 # The flow's extraction read setup 1.6 ps worse and fast-corner hold 1.9 ps
 # better than sign-off on run r07, hence the margins.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
-set_propagated_clock [all_clocks]
-
-# Sign-off's own hold uncertainty at the macro clock pins, without the
-# repairs' extra margin
-set ::env(MACRO_HOLD_MARGIN) 0
-source [file join [file dirname [info script]] macro_hold.tcl]
-
-proc env_or { name default } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  return $default
-}
+set ::eco_database 5_route_pre_eco
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # Margins in the SDC's unit (ps)
 set ::eco_setup_margin [env_or ECO_SETUP_MARGIN 2]
