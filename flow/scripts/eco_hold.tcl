@@ -133,7 +133,10 @@ utl::info FLW 976 "eco_hold: [llength $new_insts] delay buffers at [llength $end
 puts [format "eco_hold: after the buffers (their own nets unextracted), worst setup %.2f ps, worst hold %.2f ps" \
   [eco_hold_worst max] [eco_hold_worst min]]
 
-# Legalize the new cells only
+# Legalize the new cells only, a site apart from their neighbours
+if { [llength $new_insts] > 0 } {
+  set_placement_padding -instances $new_insts -left 1 -right 1
+}
 foreach inst [$block getInsts] {
   if { [$inst getName] ni $new_insts && ![$inst isFixed] } {
     $inst setPlacementStatus LOCKED
@@ -165,7 +168,47 @@ set drt_args {}
 if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_hold_drc.rpt -verbose 1 {*}$drt_args
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that was not touched (run r11's side trial: the scan enable pin of a
+# register beside a new buffer). The wires of those nets are taken off too,
+# and the router runs again; the pins are read from this stage's log.
+set log_file [file join $::env(LOG_DIR) 5_6_eco_hold.log]
+set seen_pins {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_hold_drc.rpt -verbose 1 {*}$drt_args } message] } {
+    break
+  }
+  if { ![string match *DRT-1231* $message] || $attempt >= 4 } {
+    utl::error FLW 979 "eco_hold: the detailed router stopped: $message"
+  }
+  if { ![file exists $log_file] } {
+    utl::error FLW 979 "eco_hold: the detailed router stopped with DRT-1231 and $log_file, which names the pins, is missing"
+  }
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  set new_pins 0
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if { $pin_name in $seen_pins } {
+      continue
+    }
+    lappend seen_pins $pin_name
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      utl::error FLW 979 "eco_hold: no instance for the pin $pin_name that DRT-1231 names"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr new_pins
+    utl::warn FLW 988 "eco_hold: $pin_name had no access point; the wires of [expr { $net eq "NULL" ? "no net" : [$net getName] }] go too"
+  }
+  if { $new_pins == 0 } {
+    utl::error FLW 979 "eco_hold: the detailed router stopped with DRT-1231 on pins already handled"
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
