@@ -107,13 +107,13 @@ VDD     M6     y = 2.704 + 2.304 k     79 east, 79 west (k = 0 to 78)
 VSS     M6     y = 1.552 + 2.304 k     80 east, 80 west (k = 0 to 79)
 ======  =====  ======================  ==================================
 
-The current below is that of 86.0 mW, the power that sign-off's power check
-measured at the typical corner (0.70 V) on run r09's staged trial, which is
-122.9 mA on each rail. The power does not depend on the grid. No run has
+The current below is that of 85.83 mW, the power that sign-off's power check
+measured at the typical corner (0.70 V) on run r11, which is 122.6 mA on each
+rail. The power does not depend on the grid. No run has
 split the current by pin yet, so the table shares it evenly over the pins of
 each rail. The wider M6 ends can carry more than their share.
 
-.. list-table:: Supply current by edge, 86.0 mW at 0.70 V (run r09), shared evenly
+.. list-table:: Supply current by edge, 85.83 mW at 0.70 V (run r11), shared evenly
    :header-rows: 1
    :widths: 10 10 16 22 22
 
@@ -125,27 +125,27 @@ each rail. The wider M6 ends can carry more than their share.
    * - north
      - M7
      - 1,194 and 1,194
-     - 57.6 mA and 57.6 mA
+     - 57.5 mA and 57.5 mA
      - 0.048 mA and 0.048 mA
    * - south
      - M7
      - 1,194 and 1,194
-     - 57.6 mA and 57.6 mA
+     - 57.5 mA and 57.5 mA
      - 0.048 mA and 0.048 mA
    * - east
      - M6
      - 79 and 80
-     - 3.8 mA and 3.9 mA
+     - 3.8 mA and 3.8 mA
      - 0.048 mA and 0.048 mA
    * - west
      - M6
      - 79 and 80
-     - 3.8 mA and 3.9 mA
+     - 3.8 mA and 3.8 mA
      - 0.048 mA and 0.048 mA
    * - all
      -
      - 2,546 and 2,548
-     - 122.9 mA and 122.9 mA
+     - 122.6 mA and 122.6 mA
      -
 
 4.2 Drop budget
@@ -158,13 +158,15 @@ its own 3%, measured from its supply pins with every pin held at the supply.
 The top must hold the drop at the strap ends within what is left of the
 chip's budget once the block's 3% is taken, on every pin of all four edges.
 
-With r08's grid, sign-off read 5.03% on ``VDD`` and 5.09% on ``VSS`` (35.2 mV
-at the accumulator macro ``u_moment.acc_gen[1].u_accum.u_ram``, runs r08 and
-r09), which is over the block's share. The grid of section 4.1 (every free M7
-track and half of M6) read 0.54 of that drop in the flow's analysis after the
-tree (run r10), about 19 mV (2.7%) when scaled to sign-off. It has no
-sign-off figure yet, and it may still change over the accumulator column,
-where run r10's router did not converge.
+Run r11's sign-off read 2.85% on ``VDD`` (20.0 mV) and 2.96% on ``VSS``
+(20.7 mV) at 85.83 mW, within the block's share, worst at the accumulator
+macro ``u_moment.acc_gen[1].u_accum.u_ram`` (77.508, 106.512 um), over the
+middle of the die, far from every edge. The block's ``VSS`` drop lies 0.04%
+of the supply under its share, so the drop grows over 3% with any power
+above sign-off's estimate, which rests in part on the macros' assumed power
+(section 9). With r08's grid (a
+quarter of M6, a third of the free M7 tracks) the same point read 5.03%
+(runs r08 and r09).
 
 5 Reserved M7 tracks
 ====================
@@ -176,12 +178,12 @@ that none of its shapes, power included, lies on a reserved track in the GDS
 and in the LEF abstract. Its own M7 wires and straps use the two free tracks of
 each three, and the top can route over the block only on the reserved tracks.
 ``make checks`` holds the routed DEF, the GDS and the abstract to this rule,
-and found all three clean in run r08.
+and found all three clean in run r11.
 
-In run r08, 14 signal nets of the block ran on M7 beside a reserved track, for
-234.2 um in all. With a wire of the M7 width (0.032 um) on every reserved
-track over the die height, ``make feedthrough-timing`` read 0.4 ps less setup
-slack at the slow corner and 0.3 ps less hold slack at the fast corner, with
+In run r11, 13 signal nets of the block ran on M7 beside a reserved track, for
+48.3 um in all. With a wire of the M7 width (0.032 um) on every reserved
+track over the die height, ``make feedthrough-timing`` read 0.7 ps less setup
+slack at the slow corner and 0.9 ps more hold slack at the fast corner, with
 the flow's extraction.
 
 6 Clocks and port timing
@@ -268,20 +270,20 @@ timed.
 
 The budgets of section 6.2 count from the mean clock arrival at the block's
 registers, so the top needs that latency to place them against the block's
-clock pins. The mean arrival of clk is given below from run r08's sign-off
-clock check. Run r08 held two of the 1,079 port registers of clk outside the
-50 ps window (up to 62.0 ps after the mean at SS). Its record gives no
-latency for hclk.
+clock pins. The mean arrival at the port registers is given below from run
+r11's sign-off clock check. Run r11 held 8 of the 1,079 port registers of clk
+outside the 50 ps window at SS (up to 61.2 ps after the mean, at
+``u_solver.u_packer.valid[0]``), and none at TT and FF.
 
 =======  ======  ========================  =====================
 Clock    Corner  Mean register arrival     Source
 =======  ======  ========================  =====================
-clk      SS      366.3 ps                  run r08, sign-off
-clk      TT      272.2 ps                  run r08, sign-off
-clk      FF      219.0 ps                  run r08, sign-off
-hclk     SS      in the timing models      ``paq_func_slow.lib``
-hclk     TT      in the timing models      ``paq_func_typical.lib``
-hclk     FF      in the timing models      ``paq_func_fast.lib``
+clk      SS      368.0 ps                  run r11, sign-off
+clk      TT      272.2 ps                  run r11, sign-off
+clk      FF      218.0 ps                  run r11, sign-off
+hclk     SS      129.0 ps                  run r11, sign-off
+hclk     TT      95.4 ps                   run r11, sign-off
+hclk     FF      76.4 ps                   run r11, sign-off
 =======  ======  ========================  =====================
 
 Each Liberty model carries the latency of both clocks at its own corner. The
@@ -354,7 +356,7 @@ section 7.2, and in the Hasselt-PAQ Interface, section 3.
 Scan is full, in eight chains, each in one clock domain. ``test_mode`` and
 ``scan_en`` are held low in mode func and high in mode shift, in which both
 clocks run at 10 ns. ``scan_en`` is also the test enable of every clock gate,
-and ``test_mode`` bypasses the reset synchronizers. The chains of run r08 are
+and ``test_mode`` bypasses the reset synchronizers. The chains of run r11 are
 given below.
 
 =======  =================================  =======  ========================
@@ -368,7 +370,7 @@ Chain    Ports                              Clock    Length (flip-flops)
 The chains hold 13,619 flip-flops in all. The order of every chain and its
 inversion parity are in the flow's scan report (``scan_chains.txt``). The
 shift simulation of ``make checks`` passed through all eight chains in run
-r08.
+r11.
 
 9 Estimates
 ===========
@@ -441,50 +443,51 @@ The views are listed below with the command and the run that made each.
      - Made by
    * - ``paq.lef``
      - abstract with the supply pins and the reserved M7 tracks free
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_func_slow.lib``
      - timing model of mode func at SS, with the feedthrough wires
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_func_fast.lib``
      - timing model of mode func at FF, with the feedthrough wires
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_func_typical.lib``
      - timing model of mode func at TT, with the feedthrough wires
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_shift_*.lib``
      - the same three corners for mode shift
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_*_nofeed.lib``
      - the six timing models without the feedthrough wires
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq.v``
      - netlist without physical-only cells
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_phys.v``
      - netlist with the physical-only cells (taps and fillers)
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq.spef``
      - parasitics of the final layout, with the feedthrough wires
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_nofeed.spef``
      - parasitics of the final layout without the feedthrough wires
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_func.sdc``
      - constraints of mode func, as timed in the models
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``paq_shift.sdc``
      - constraints of mode shift, as timed in the models
-     - ``make views``, run r09 (staged trial)
+     - ``make views``, run r11
    * - ``6_final.gds``
      - layout, with nothing above M7 (no V7, M8, V8 or M9 shape), in
        ``build/flow/results/asap7/paq/base``
-     - ``make finish``, run r09 (staged trial)
+     - ``make finish``, run r11
 
-The views of run r09 come from its staged trial, on r08's grid, and stand
-in until a whole run at the release commit writes them again. On that
-database the feedthrough wires added 0.16 pF to the extracted 60.7 pF, made
-the worst clock-to-output of the models 1.5 to 2.7 ps longer and the worst
-input hold constraint 1.0 to 1.8 ps larger.
+The views come from run r11's final database, which is not signed off
+(setup, hold and port skew miss, see the README). On it the feedthrough
+wires added 0.17 pF to the extracted 63.1 pF. On run r09's staged database
+they made the worst clock-to-output of the models 1.5 to 2.7 ps longer and
+the worst input hold constraint 1.0 to 1.8 ps larger; run r11's models were
+not compared.
 
 The total capacitance of both extractions is reported in
 ``views_spef_feed.rpt`` and ``views_spef_nofeed.rpt`` under the flow's

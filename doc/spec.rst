@@ -693,7 +693,8 @@ about half of M6 in 0.544 um straps (a width of M6's width table) at r08's
 pitch: as many straps and M5 crossings as r08, with signal channels of
 0.608 um. Scaled by r08's sign-off figures, it should drop about 20 mV
 (2.8%) on VDD; on VSS its dome read 0.59 of r08's (r10's grid 0.56), which
-scales to 3.0%, on the limit.
+scales to 3.0%, on the limit. Sign-off read 2.85% on VDD and 2.96% on VSS on
+run r11's final database, at 85.83 mW.
 
 ==========  ========  ==============================
 Layer       Width     Pitch of a VDD and VSS pair

@@ -170,9 +170,18 @@ um2 without macros.
      - 374 router violations after 65 passes
      - see the log
      - r10_new_grid.rst
+   * - r11 make signoff, clean clone, wide M6 straps
+     - sign-off (SIGNOFF FAIL, 23 passed)
+     - -20.6 (sign-off)
+     - -36.4 (sign-off)
+     - -12.2 (sign-off, FF)
+     - 0
+     - 0 (router after 8 passes; sign-off drc and routing clean)
+     - 13,859 (sign-off)
+     - r11_wide_straps.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
-is that of run r09's staged trial (runs/paq_routed.png, from make image on its final
+is that of run r11 (runs/paq_routed.png, from make image on its final
 database).
 
 Hold figures before the clock tree are with ideal clocks and are not repaired

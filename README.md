@@ -7,7 +7,7 @@ that every block reaches one quality target while the frame's mean offset stays
 rate neutral. The engine is one flat hard block, level `paq`, on ASAP7 with
 seven metal layers (M1 to M7) and a 1.0 GHz core clock, with twelve SRAM macros.
 
-![Routed layout of paq, run r09 staged trial on r08's grid](runs/paq_routed.png)
+![Routed layout of paq, run r11](runs/paq_routed.png)
 
 The block is **not signed off**. The first full pass, run r05, took the full
 design from the RTL through clock trees, routing and GDS to the hand-off views
@@ -17,32 +17,34 @@ passed). Run r09 tried the fixes for its misses, a denser grid at placement
 and the tree, hold, fanout and ECO fixes in a staged trial on r08's grid.
 Run r10 took the denser grid through `make signoff` from a clean clone as far
 as detailed routing, which did not converge over the accumulator column.
-Every item that fails in sign-off stands in `signoff/pending` with its figure
-and cause. The block is one flat level, so its sign-off timing is flat
+Run r11 is `make signoff` from a clean clone with the M6 straps widened on
+r08's pitch (`SIGNOFF FAIL`, 23 checks passed): routing, DRC, LVS, the supply
+drop and the clock-pin slew pass, and three misses stand, setup by 20.6 ps,
+hold by 12.2 ps at one scan input and port skew by 11.2 ps. Every item that
+fails in sign-off stands in `signoff/pending` with its figure and cause. The block is one flat level, so its sign-off timing is flat
 timing.
 
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/README.rst`) and the
-commit at which that run's flow started. Run r09's staged trial ran its
-stages at the commits from "Locked limits with the outline goals" to "Global
-route with resistance-aware layer assignment", as its record lists.
+commit at which that run's flow started. Run r11 is one `make signoff` from
+a clean clone at `9d2fc0a`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: -17.2 ps at the solver's multiplier (5 endpoints, r09 staged); +1.7 ps in r08 | r09, r08 | staged, `270e77f` |
-| Fabric clock `hclk` | 400 MHz | met in sign-off timing | r09, r08 | staged, `270e77f` |
-| Hold, every mode and corner | 0 ps or more | sign-off timing: -9.6 ps between two moment-unit registers at FF (2 endpoints); the map-bank inputs that missed by 5.63 ps in r08 meet hold | r09 | staged |
-| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,648 synthesized cells; 103,573 cells in the final layout | r08 | `270e77f` |
+| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: -20.6 ps at the similarity unit's ripple carry (2 endpoints) | r11 | `9d2fc0a` |
+| Fabric clock `hclk` | 400 MHz | met in sign-off timing | r11 | `9d2fc0a` |
+| Hold, every mode and corner | 0 ps or more | sign-off timing: -12.2 ps at FF (-9.1 ps at SS, -9.9 ps at TT) at one endpoint, `scan_in[0]` to the first register of scan chain 0; the ECO hold stage, not yet in a whole run, read +5.0 ps on r09's staged database | r11 | `9d2fc0a` |
+| Instances | about 50,000 planned, 150,000 allowed by the size check | 86,636 synthesized cells; 104,281 standard cells in the final layout | r11 | `9d2fc0a` |
 | Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 | `521a02e` |
-| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen), 46.32% at placement (r05), 45.60% (r07) | r05, r07 | `d35e08c`, `81d63ef` |
-| Layers | M1 to M7, reserved M7 tracks free | routed DEF, GDS and abstract clean on every reserved track and above M7 | r08, `make checks` | `270e77f` |
-| Vt | SLVT at most 32% of instances | 10.2% of the routed instances | r08, `make checks` | `270e77f` |
-| Routing, DRC and LVS | no violation; no DRC class beyond a stock block's | sign-off routing, drc and lvs clean (r09 staged, r08's grid); the denser grid left the router with 374 violations over the accumulator column after 65 passes (r10) | r09, r10 | staged, `1cd3cae` |
-| Data slew | at most 320 ps | no pin over the limit; the ECO found no driver over 300 ps | r09 | staged |
-| Supply drop | at most 3% (locked limit), fed at the die-edge strap ends | 5.03% on VDD, 5.09% on VSS with r08's grid (r09's routed database); the denser grid read 0.54 of that in the flow's analysis of the tree database (about 2.7% scaled), with no sign-off figure yet (r10) | r09, r10 | staged, `1cd3cae` |
-| Clock-pin slew and port skew | at most 60 ps at TT; port registers within 50 ps of the mean | 76.5 ps at one clock pin and 8 port registers up to 103.9 ps late, from the first version of the port leaf buffers | r09 | staged |
-| Power | (estimate) | 86.0 mW at TT | r09 | staged |
+| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen; sign-off die_area_um2 42,883, die_aspect 1.25), 46% after global placement, 49.01% final | r11 | `9d2fc0a` |
+| Layers | M1 to M7, reserved M7 tracks free | routed DEF, GDS and abstract clean on every reserved track and above M7 | r11, `make checks` | `9d2fc0a` |
+| Vt | SLVT at most 32% of instances | 10.2% of the routed instances | r11, `make checks` | `9d2fc0a` |
+| Routing, DRC and LVS | no violation; no DRC class beyond a stock block's | sign-off routing, drc and lvs clean; the router had no violation after its 8th pass | r11 | `9d2fc0a` |
+| Data slew | at most 320 ps | sign-off electrical check clean | r11 | `9d2fc0a` |
+| Supply drop | at most 3% (locked limit), fed at the die-edge strap ends | 2.85% on VDD (20.0 mV), 2.96% on VSS (20.7 mV) | r11 | `9d2fc0a` |
+| Clock-pin slew and port skew | at most 60 ps at TT; port registers within 50 ps of the mean | clock-pin slew within the limit; 8 of 1,079 port registers over 50 ps, up to 61.2 ps (`u_solver.u_packer.valid[0]`) | r11 | `9d2fc0a` |
+| Power | (estimate) | 85.83 mW at TT | r11 | `9d2fc0a` |
 | Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | bench `test=workload` | `81d63ef` |
 | Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | bench `test=workload` | `81d63ef` |
 | Sustained frame | ingest plus at most 3,500 | ingest plus 1 | bench `test=workload` | `81d63ef` |
@@ -58,18 +60,17 @@ LANES = 4, the top-level bench (all eleven runs pass on the RTL, the mutant
 check catches 30 of 30 over all modules and 17 of 20 in control logic, and
 coverage reaches 99.7% of lines and 99.7% of branches), the seven-layer
 technology set-up, the floorplan, scan insertion in eight chains, the clock
-trees, global and detailed routing without violation on r08's grid, the
-hand-off views (with and without the top's feedthrough wires, run r09) and
-the project's own checks.
+trees, global and detailed routing without violation, the power grid within
+the drop limit, the hand-off views (with and without the top's feedthrough
+wires) and the project's own checks, all in run r11.
 
-Open (see `runs/r09_closure_trials.rst`, `runs/r10_new_grid.rst` and `signoff/pending`):
+Open (see `runs/r11_wide_straps.rst` and `signoff/pending`):
 
-- Run r09's staged trial of the closure fixes (r08's grid) passed sign-off's lvs, drc, routing and electrical checks: the ECO's swaps are now made on the router's own database, and the fanout limit of 32 with a 20% slew margin left no data pin near the slew limit. The extra hold margin at the macro inputs removed the bank hold misses. Its misses: setup -17.2 ps at the solver's multiplier, hold -9.6 ps between two registers of the moment unit (FF), port skew 103.9 ps and one clock pin at 76.5 ps of slew, both from the first, unbounded version of the port leaf buffers.
-- The supply drop of r08's grid is 5.03% (sign-off on r09's routed database, the same as r08). The denser grid (every free M7 track and half of M6) read 0.54 of that drop in the flow's analysis of the tree database (run r10), about 2.7% when scaled to sign-off.
-- Run r10 (`make signoff` from a clean clone with the denser grid) did not reach a whole sign-off. Global route with the stock layer assignment missed setup by 308 ps; resistance-aware assignment, now in the flow, brought it to -68 ps. The detailed router then did not converge over the accumulator column, where the denser M6 and the macro grid's M5 straps leave the column's buses too little metal.
-- The worst setup path after the tree runs between two branches of the similarity clock gate's tree (`u_similarity.moment_vt[2]` to `ratio_cden[31]`), whose arrivals differ by 70 ps. No flavour swap can pay for it; the tree needs balancing there.
-- Port registers that the tree leaves more than 35 ps from the clk mean get leaf buffers of their own, at most three to a feed net and none over 50 um away. In r10, 39 of 50 such registers had no feed within that bound.
-- Timing with the top's feedthroughs on the reserved M7 tracks: on r09's database the wires cost 1.5 ps of setup at the slow corner and moved hold by +0.3 ps at the fast one (see `signoff/pending`).
+- Setup: -20.6 ps at two endpoints of the similarity unit's ripple carry (`u_similarity.moment_vt[2]` to `ratio_cden[31]`). The similarity tree is balanced within its branches (their means lie within 17 ps); the rest of the gap is the timing derate on the clock path that launch and capture do not share, and the path has 25 majority stages.
+- Hold: -12.2 ps at FF at one endpoint, `scan_in[0]` into the first register of scan chain 0, which no flavour swap can slow. The ECO hold stage (`make eco-hold`, delay buffers placed and routed incrementally on the routed block) came in after run r11's flow started; on run r09's staged database sign-off then read hold at +5.0 ps with lvs and routing clean. It has not run in a whole `make signoff` yet.
+- Port skew: 8 of 1,079 port registers more than 50 ps from the clk mean (61.2 ps at `u_solver.u_packer.valid[0]`). The port leaf buffers moved 24 of 39 late solver registers; 15 lie in a region whose leaf buffers are all late, more than 50 um from an on-time feed.
+- Timing with the top's feedthroughs on the reserved M7 tracks costs 0.7 ps of setup at the slow corner (run r11), which setup can't cover while its miss stands.
+- No release 1.0: no whole run has given `SIGNOFF PASS`.
 
 ## RTL freeze
 
@@ -124,9 +125,10 @@ only pytest and, where the Python in use lacks it, the klayout module.
 |---|---|
 | `make test` | the test command: model tests, the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,mutants,coverage` (goals are judged by the whole run only) beside the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
 | `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make flow` | synthesis, floorplan, placement, clock trees, routing, the threshold-voltage ECO, fill, final report and GDS, each stage from the saved database of the one before |
+| `make flow` | synthesis, floorplan, placement, clock trees, routing, the threshold-voltage ECO, the hold ECO, fill, final report and GDS, each stage from the saved database of the one before |
 | `make eco` | threshold-voltage swaps on the routed block for the last slew, setup and hold misses, with the flow's extraction at both corners; no cell moves and no wire changes (part of `make flow`) |
-| `make synth floorplan place cts route eco finish` | the same stages one at a time |
+| `make eco-hold` | delay buffers at the hold misses that the swaps leave, legalized with every other cell locked and routed incrementally (part of `make flow` from the commit after run r11) |
+| `make synth floorplan place cts route eco eco-hold finish` | the same stages one at a time |
 | `make views` | the hand-off views with and without a wire on every reserved M7 track: one extraction for each set, then one session a mode, corner and set, and a check that every view was written (see the integration notes) |
 | `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist and the four-state reset simulation |
 | `make feedthrough-timing` | setup and hold with a wire on every reserved M7 track, against the same layout without them |
