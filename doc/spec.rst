@@ -832,7 +832,12 @@ On run r09's staged database it put 45 buffers at 39 endpoints; the detailed
 router needed five passes (293 violations in the first, none after the
 fifth), and sign-off then read hold at +5.0 ps at FF in both modes, where it
 had read -9.6 ps, with setup, lvs and routing unchanged (run r11's side
-trial). Placement-based repair with a complete new detailed route was tried
+trial). On run r11's own routed database it put 19 buffers at 18 endpoints;
+the router stopped once with DRT-1231 (no access point for a scan enable pin
+far from any new buffer), so the stage takes the wires off the net of each
+pin that the router names and runs it again. Sign-off then read hold at
++3.1 ps at every mode and corner, with lvs, routing and the sampled DRC
+windows clean. Placement-based repair with a complete new detailed route was tried
 first and dropped: on runs r06 and r07 the router routed every net again over
 the existing wires, and counted about two million violations in its first
 pass.

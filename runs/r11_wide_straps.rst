@@ -254,17 +254,60 @@ tried on two databases:
   buffers. The first attempt stopped in the router with DRT-1231 (a pin
   without an access point: the scan enable pin of a register beside a new
   buffer, on a net that was not touched). The stage now takes the wires of
-  such a pin's net off too and routes again (commit "ECO hold stage: new
-  buffers a site apart ..."), and a second attempt was started from the
-  same database. It had not finished when this record was written.
+  such a pin's net off too and routes again in the same session (commit
+  "ECO hold stage: new buffers a site apart ...", ``e8a0e03``). The second
+  attempt, from the same database at that commit, took the wires off that
+  pin's net (``net18106``) and ran the router again. It stopped at its 30th
+  pass with 90 markers of its own rules, 80 of them metal spacing on M1 and
+  M2 between clock nets with the double-spacing rule and the supply rails.
+  ``make finish`` and a partial sign-off run (``--only
+  slack,clocks,routing,lvs,drc``, 4 threads) followed:
+
+  .. code-block:: text
+
+     PASS  lvs          7 of 7 items passed
+     FAIL  slack        35 of 38 items passed
+             fail pending/hold/func/FF, pending/hold/shift/FF: nothing fails under the pending row: remove the row
+             fail setup/func/SS: -0.020589 ns, u_similarity.moment_vt[2]$_DFF_P_/QN to u_similarity.ratio_cden[31]$_DFF_P_/D; 2 of 27988 endpoints miss
+     FAIL  clocks       15 of 18 items passed
+             fail port_skew/func/SS/clk: 0.0612 ns (at most 0.05), u_solver.u_packer.valid[0]$_SDFFE_PP0P_/CLK; 8 of 1079 port registers over
+     FAIL  routing      6 of 7 items passed
+             fail pending/rules/*: nothing fails under the pending row: remove the row
+             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+     FAIL  drc          3 of 4 items passed
+             fail pending/rule/*: nothing fails under the pending row: remove the row
+             note: the deck ran on 92 of the die's 456 windows; --seed draws others
+     figures: setup_slack_ns=-0.020589 hold_slack_ns=0.003136
+
+  (This worktree still had the pending rows of before this run.) Hold met
+  at every mode and corner, +3.1 ps at worst; setup and port skew stayed as
+  in the run; lvs, routing and the sampled DRC windows were clean. Sign-off's
+  routing check holds the clock nets to the LEF's spacing, so the router's 90
+  markers of the double-spacing rule are not counted there.
+
+Three more attempts at the DRT-1231 stop, on the same database at 8 threads,
+changed nothing: taking the wires off the signal nets of the cells beside
+each new buffer (57 nets), removing the fill cells only within 3 um of each
+endpoint instead of every fill cell, and computing every pin's access points
+again (``pin_access``) before the router. Each stopped on the same pin, in
+the first pass. None of them was kept.
 
 8 Next
 ======
 
-* A whole ``make signoff`` with the ECO hold stage.
+* A whole ``make signoff`` with the ECO hold stage, which ``make flow`` runs
+  from the commit after this run. The router's stop on the scan enable pin
+  of ``u_similarity.u_slope_divider.stage_gen[2].carry.divisor_q[11]`` may
+  come again; a new session for the second router run is the next thing to
+  try if its markers are not clean.
 * Setup at the similarity unit's ripple carry: the tree is balanced within
   its branches, so the path needs less clock insertion (the derate acts on
   the unshared clock path) or a faster carry.
-* The 15 solver port registers that the port buffers can't reach: they sit
-  in a region whose leaf buffers are all late, more than 50 um from an
-  on-time feed.
+* The 15 solver port registers that the port buffers can't reach. A trial
+  tree stage on this run's placement located them: ``u_solver.ofs_max``,
+  ``ofs_min[7]`` and ``marker_valid[5]`` at x = 173 to 200 um and
+  ``u_solver.u_packer.valid[0..7]`` at x = 205 to 213 um, y = 99 to 108 um,
+  39 to 54 ps late. The nearest on-time leaf buffer is 94 to 128 um away, and
+  the tree buffer above their leaves (on ``clknet_4_10_0_clk_regs``) 47 to
+  82 um away, with two or three port buffers on it already. The branch of
+  the tree over that region is late as a whole.

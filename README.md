@@ -34,7 +34,7 @@ a clean clone at `9d2fc0a`.
 |---|---|---|---|---|
 | Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off timing: -20.6 ps at the similarity unit's ripple carry (2 endpoints) | r11 | `9d2fc0a` |
 | Fabric clock `hclk` | 400 MHz | met in sign-off timing | r11 | `9d2fc0a` |
-| Hold, every mode and corner | 0 ps or more | sign-off timing: -12.2 ps at FF (-9.1 ps at SS, -9.9 ps at TT) at one endpoint, `scan_in[0]` to the first register of scan chain 0; the ECO hold stage, not yet in a whole run, read +5.0 ps on r09's staged database | r11 | `9d2fc0a` |
+| Hold, every mode and corner | 0 ps or more | sign-off timing: -12.2 ps at FF (-9.1 ps at SS, -9.9 ps at TT) at one endpoint, `scan_in[0]` to the first register of scan chain 0; the ECO hold stage, not yet in a whole run, read +3.1 ps on r11's own database in a partial sign-off run | r11 | `9d2fc0a` |
 | Instances | about 50,000 planned, 150,000 allowed by the size check | 86,636 synthesized cells; 104,281 standard cells in the final layout | r11 | `9d2fc0a` |
 | Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 | `521a02e` |
 | Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen; sign-off die_area_um2 42,883, die_aspect 1.25), 46% after global placement, 49.01% final | r11 | `9d2fc0a` |
@@ -67,7 +67,7 @@ wires) and the project's own checks, all in run r11.
 Open (see `runs/r11_wide_straps.rst` and `signoff/pending`):
 
 - Setup: -20.6 ps at two endpoints of the similarity unit's ripple carry (`u_similarity.moment_vt[2]` to `ratio_cden[31]`). The similarity tree is balanced within its branches (their means lie within 17 ps); the rest of the gap is the timing derate on the clock path that launch and capture do not share, and the path has 25 majority stages.
-- Hold: -12.2 ps at FF at one endpoint, `scan_in[0]` into the first register of scan chain 0, which no flavour swap can slow. The ECO hold stage (`make eco-hold`, delay buffers placed and routed incrementally on the routed block) came in after run r11's flow started; on run r09's staged database sign-off then read hold at +5.0 ps with lvs and routing clean. It has not run in a whole `make signoff` yet.
+- Hold: -12.2 ps at FF at one endpoint, `scan_in[0]` into the first register of scan chain 0, which no flavour swap can slow. The ECO hold stage (`make eco-hold`, delay buffers placed and routed incrementally on the routed block) came in after run r11's flow started. On r11's own routed database, a partial sign-off run then read hold at +3.1 ps at every mode and corner, with lvs, routing and the sampled DRC windows clean; the router stopped once on a pin without an access point and needed a second run. The stage has not run in a whole `make signoff` yet.
 - Port skew: 8 of 1,079 port registers more than 50 ps from the clk mean (61.2 ps at `u_solver.u_packer.valid[0]`). The port leaf buffers moved 24 of 39 late solver registers; 15 lie in a region whose leaf buffers are all late, more than 50 um from an on-time feed.
 - Timing with the top's feedthroughs on the reserved M7 tracks costs 0.7 ps of setup at the slow corner (run r11), which setup can't cover while its miss stands.
 - No release 1.0: no whole run has given `SIGNOFF PASS`.
