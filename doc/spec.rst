@@ -834,8 +834,11 @@ fifth), and sign-off then read hold at +5.0 ps at FF in both modes, where it
 had read -9.6 ps, with setup, lvs and routing unchanged (run r11's side
 trial). On run r11's own routed database it put 19 buffers at 18 endpoints;
 the router stopped once with DRT-1231 (no access point for a scan enable pin
-far from any new buffer), so the stage takes the wires off the net of each
-pin that the router names and runs it again. Sign-off then read hold at
+7 um from the nearest new buffer), so the stage takes the wires off the net of each
+pin that the router names and runs it again. The second run stopped at its
+30th pass with 90 markers of the router's own rules, mostly the double
+spacing of clock nets from the supply rails on M1 and M2, which sign-off's
+routing check does not hold clock nets to. Sign-off then read hold at
 +3.1 ps at every mode and corner, with lvs, routing and the sampled DRC
 windows clean. Placement-based repair with a complete new detailed route was tried
 first and dropped: on runs r06 and r07 the router routed every net again over

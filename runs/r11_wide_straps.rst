@@ -252,8 +252,9 @@ tried on two databases:
   -17.2 ps, and lvs and routing clean.
 * This run's routed database after the ECO, 4 threads: 18 endpoints, 19
   buffers. The first attempt stopped in the router with DRT-1231 (a pin
-  without an access point: the scan enable pin of a register beside a new
-  buffer, on a net that was not touched). The stage now takes the wires of
+  without an access point: the scan enable pin of
+  ``u_similarity.u_slope_divider.stage_gen[2].carry.divisor_q[11]``, 7 um
+  from the nearest new buffer, on a net that was not touched). The stage now takes the wires of
   such a pin's net off too and routes again in the same session (commit
   "ECO hold stage: new buffers a site apart ...", ``e8a0e03``). The second
   attempt, from the same database at that commit, took the wires off that

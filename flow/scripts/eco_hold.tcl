@@ -170,8 +170,9 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
 }
 # The router can stop with DRT-1231 on a pin without an access point, on a
 # net that was not touched (run r11's side trial: the scan enable pin of a
-# register beside a new buffer). The wires of those nets are taken off too,
-# and the router runs again; the pins are read from this stage's log.
+# register 7 um from the nearest new buffer). The wires of those nets are
+# taken off too, and the router runs again; the pins are read from this
+# stage's log.
 set log_file [file join $::env(LOG_DIR) 5_6_eco_hold.log]
 set seen_pins {}
 for { set attempt 1 } { 1 } { incr attempt } {
