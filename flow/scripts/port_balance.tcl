@@ -239,10 +239,10 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
         lappend buffers [list $target $rx $ry $root]
         incr index
         if { $kind_new eq "up" } {
-          utl::info FLW 951 [format "cts_post: %s from %s, one level above the leaf buffer (%.1f um to its driver)" \
+          utl::info FLW 959 [format "cts_post: %s from %s, one level above the leaf buffer (%.1f um to its driver)" \
             $target [$feed getName] [expr { $feed_d / 1000.0 }]]
         } else {
-          utl::info FLW 950 [format "cts_post: %s from %s (%.1f um to its nearest on-time leaf buffer)" \
+          utl::info FLW 958 [format "cts_post: %s from %s (%.1f um to its nearest on-time leaf buffer)" \
             $target [$feed getName] [expr { $feed_d / 1000.0 }]]
         }
       }
