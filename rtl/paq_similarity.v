@@ -339,6 +339,26 @@ module paq_similarity (
     wire signed [35:0] contrast_negative = -{moment_cov[32], moment_cov, 2'd0} - {13'd0, moment_c2};
     wire        [4:0]  msb_v             = msb32(moment_vs);
 
+    // The contrast denominator, ((vs + vt) << 1) + c2 modulo 2^32, was one
+    // ripple carry of 25 majority stages and missed setup by 20.6 ps in run
+    // r11's sign-off. Its three operands are first reduced to two by a carry-
+    // save stage, and the carry-select adder then halves the carry chain.
+    wire [31:0] cden_a     = {moment_vs[30:0], 1'b0};
+    wire [31:0] cden_b     = {moment_vt[30:0], 1'b0};
+    wire [31:0] cden_c     = {9'd0, moment_c2};
+    wire [31:0] cden_save  = cden_a ^ cden_b ^ cden_c;
+    wire [31:0] cden_carry = {(cden_a[30:0] & cden_b[30:0]) | (cden_a[30:0] & cden_c[30:0]) |
+                              (cden_b[30:0] & cden_c[30:0]), 1'b0};
+    wire [31:0] cden_sum;
+    wire        cden_carry_unused;
+
+    paq_select_add #(.WIDTH(32)) u_cden_add (
+        .augend (cden_save),
+        .addend (cden_carry),
+        .sum    (cden_sum),
+        .carry  (cden_carry_unused)
+    );
+
     reg        ratio_valid;
     reg        ratio_trial;
     reg [33:0] ratio_lnum;
@@ -366,7 +386,7 @@ module paq_similarity (
         ratio_lnum       <= moment_lnum;
         ratio_lden       <= {moment_squares, 1'b0} + {14'd0, moment_c1};
         ratio_cnum       <= contrast_positive[35] ? contrast_negative[31:0] : contrast_positive[31:0];
-        ratio_cden       <= ((moment_vs + moment_vt) << 1) + {9'd0, moment_c2};
+        ratio_cden       <= cden_sum;
         ratio_negative   <= contrast_positive[35];
         ratio_mask_shift <= (msb_v > moment_msb_m) ? msb_v - moment_msb_m : 5'd0;
         ratio_index      <= moment_index;

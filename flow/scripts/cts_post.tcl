@@ -120,6 +120,12 @@ set ::port_feed_distance 50.0
 # buffer within port_feed_distance.
 set ::port_join_distance 30.0
 
+# Where the buffer one level up lies further than port_feed_distance, the
+# new port buffer (a BUFx8) stands beside it, at most port_beside_buffers
+# to an upper net, and drives a wire of up to port_beside_distance um.
+set ::port_beside_buffers  2
+set ::port_beside_distance 100.0
+
 source [file join [file dirname [info script]] port_balance.tcl]
 
 if { ![info exists ::env(PAQ_SDC)] || ![file exists $::env(PAQ_SDC)] } {

@@ -89,6 +89,7 @@ proc paq_feed_above { leaf_net } {
 proc paq_balance_ports { limit_ps target_ps net_moves } {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set beside_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -205,7 +206,15 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
         # buffer that drives the leaf buffer's feed, which skips one stage of
         # the tree. In run r10, 39 of 50 late port registers of the solver
         # had no leaf buffer within 10 ps of the mean within 50 um.
+        # Further than port_feed_distance from that buffer, the new buffer
+        # stands beside it instead, where the upper net already runs, and
+        # drives the long wire to the registers itself: run r11's tree stage
+        # left 15 late solver port registers whose upper buffer lay 47 to
+        # 82 um away, and 8 of them ended 51 to 61 ps after the mean at SS.
         set kind_new ""
+        set bx $rx
+        set by $ry
+        set master $buffer_master
         if { $feed eq "" && $is_late } {
           set up [paq_feed_above [$iterm getNet]]
           if { $up ne "" } {
@@ -217,6 +226,15 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
               set feed $candidate
               set feed_d $d
               set kind_new "up"
+            } elseif { (![info exists beside_loads($feed_name)] || $beside_loads($feed_name) < $::port_beside_buffers)
+                       && $d <= $::port_beside_distance * 1000 } {
+              set feed $candidate
+              set feed_d $d
+              set kind_new "up"
+              set bx $ux
+              set by $uy
+              set master $beside_master
+              incr beside_loads($feed_name)
             }
           }
         }
@@ -225,20 +243,25 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
             $root $::port_feed_distance $inst_name]
           continue
         }
-        incr feed_loads([$feed getName])
+        if { $bx == $rx && $by == $ry } {
+          incr feed_loads([$feed getName])
+        }
         set target "clkbuf_port_$index"
-        set buffer [odb::dbInst_create $block $buffer_master $target]
+        set buffer [odb::dbInst_create $block $master $target]
         set net [odb::dbNet_create $block "clknet_port_$index"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
-        $buffer setLocation $rx $ry
+        $buffer setLocation $bx $by
         $buffer setPlacementStatus PLACED
         set loads($target) 0
         set kind($target) $kind_new
         lappend buffers [list $target $rx $ry $root]
         incr index
-        if { $kind_new eq "up" } {
+        if { $kind_new eq "up" && ($bx != $rx || $by != $ry) } {
+          utl::info FLW 965 [format "cts_post: %s from %s, beside the buffer one level above the leaf buffer (%.1f um to the register)" \
+            $target [$feed getName] [expr { $feed_d / 1000.0 }]]
+        } elseif { $kind_new eq "up" } {
           utl::info FLW 959 [format "cts_post: %s from %s, one level above the leaf buffer (%.1f um to its driver)" \
             $target [$feed getName] [expr { $feed_d / 1000.0 }]]
         } else {
