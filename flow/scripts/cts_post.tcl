@@ -122,9 +122,10 @@ set ::port_join_distance 30.0
 
 # Where the buffer one level up lies further than port_feed_distance, the
 # new port buffer (a BUFx8) stands beside it, at most port_beside_buffers
-# to an upper net, and drives a wire of up to port_beside_distance um.
-set ::port_beside_buffers  2
-set ::port_beside_distance 100.0
+# to an upper net, and drives a wire of up to port_beside_distance um. Such
+# a buffer adds only its input pin to the upper net.
+set ::port_beside_buffers  4
+set ::port_beside_distance 120.0
 
 source [file join [file dirname [info script]] port_balance.tcl]
 

@@ -145,7 +145,9 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
       lappend on_time [list $feed $dx $dy [paq_clock_root $net]]
     }
 
-    set late 0
+    # Port registers off the mean, the furthest first, so that the few
+    # buffers that an upper net may take serve the worst registers
+    set off_mean {}
     dict for {pin corners} $pins {
       set inst_name [get_full_name [$pin instance]]
       if { ![dict exists $ports $inst_name] } {
@@ -158,9 +160,14 @@ proc paq_balance_ports { limit_ps target_ps net_moves } {
         set off [expr { max($off, abs($delta)) }]
         set after [expr { max($after, $delta) }]
       }
-      if { $off <= $limit_ps } {
-        continue
+      if { $off > $limit_ps } {
+        lappend off_mean [list $pin $inst_name $off $after]
       }
+    }
+
+    set late 0
+    foreach port_entry [lsort -real -decreasing -index 2 $off_mean] {
+      lassign $port_entry pin inst_name off after
       set is_late [expr { $after > $limit_ps }]
       incr late
       set iterm [sta::sta_to_db_pin $pin]
