@@ -228,7 +228,7 @@ timing-summary: flow-home
 SIGNOFF_CONFIG := signoff/paq.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: test test-model test-bench test-flow test-checks early
+.PHONY: test test-model test-bench test-flow test-checks test-equiv early
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -236,6 +236,14 @@ test-model:
 # The project's physical checks against their clean and bad cases
 test-checks: tech
 	flow/checks/run_cases.sh build/checks
+
+# The carry-save contrast denominator against its one-line reference, and
+# the seeded fault of tests/cases/cden_bad.v, which the proof must reject
+test-equiv:
+	tests/equiv/run_cden.sh build/equiv/rtl
+	@if tests/equiv/run_cden.sh build/equiv/bad tests/cases/cden_bad.v; then \
+	  echo "test-equiv: the seeded fault passed the proof"; exit 1; \
+	else echo "test-equiv: the seeded fault was rejected"; fi
 
 # Goals are left to the whole run: the locked outline goals need layout
 # figures, which this run does not measure, and a goal without its figure
@@ -310,5 +318,6 @@ signoff:
 # Bench and flow run side by side; each half fails the target on its own.
 test:
 	$(MAKE) test-model
+	$(MAKE) test-equiv
 	$(MAKE) test-checks
 	$(MAKE) -j2 test-bench test-flow

@@ -445,3 +445,22 @@ failed as it must on a copy of the RTL whose offset packer had the reset of
 its valid flags removed: ``m_ofs_tvalid`` and ``m_ofs_tlast`` were X from the
 release of ``rst_n`` on, 417 samples were unknown and the script exited
 with 1.
+
+8 Contrast denominator proof
+============================
+
+The similarity unit's contrast denominator, ``((vs + vt) << 1) + c2``
+modulo 2^32, is built from a carry-save stage and a carry-select adder since
+run r12 (see the r12 record of the runs folder). ``make test-equiv``, part of
+``make test``, proves the block as it stands in the RTL equal to the
+one-line expression (``tests/cases/cden_reference.v``) for every input, by
+a Yosys miter and SAT proof. The block is cut from the RTL between its first
+wire and the end of its adder instance; an empty cut, an unparsed file, a
+difference or a proof that does not end within 300 s fails the target.
+
+The same target runs the proof on ``tests/cases/cden_bad.v``, whose carry
+term takes one operand twice, and fails unless the proof rejects it. On the
+commit that added the target, the RTL block passed and the seeded fault was
+rejected. The bench's frames of section 6 passed on the changed RTL as well
+(``signoff run --only lock,design,bench,mutants,coverage``: bench 15 of 15,
+mutants 2 of 2 with the survivors 95, 99 and 105 of section 6.1).
