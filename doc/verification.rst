@@ -463,4 +463,5 @@ term takes one operand twice, and fails unless the proof rejects it. On the
 commit that added the target, the RTL block passed and the seeded fault was
 rejected. The bench's frames of section 6 passed on the changed RTL as well
 (``signoff run --only lock,design,bench,mutants,coverage``: bench 15 of 15,
-mutants 2 of 2 with the survivors 95, 99 and 105 of section 6.1).
+mutants 30 of 30 over all modules and 17 of 20 in the control set, with
+the survivors 95, 99 and 105 of section 6.1).
