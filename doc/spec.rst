@@ -746,9 +746,19 @@ far leaf net, as run r08 did, left 30 clock pins of that net at 141 ps of
 slew. A late register with no on-time leaf buffer within the bound gets a
 buffer fed one level above its own leaf buffer, from the input net of the
 tree buffer that drives the leaf buffer's feed, which skips one stage of the
-tree, under the same bounds. A register with neither stays on its own leaf:
-run r11's tree stage found 39 port registers of the solver over 35 ps (up to
-54.4 ps among those that moved) and moved 24 of them.
+tree, under the same bounds. Where that tree buffer lies 50 to 120 um from
+the register, the new buffer, a BUFx8, stands beside the tree buffer, where
+the upper net already runs, and drives the long wire to the registers
+itself; it adds only its input pin to the upper net, and an upper net takes
+at most four. The registers furthest from the mean are served first. A
+register with none of these stays on its own leaf. Run r11's tree stage found
+39 port registers of the solver over 35 ps (up to 54.4 ps among those that
+moved) and moved 24 of them; sign-off then read the eight packer valid
+registers, which had not moved, 61.2 ps after the mean at SS. A tree-stage
+trial of the present rules on r11's placement moved all 39; the port probe
+(``flow/scripts/port_probe.tcl``) read those eight at about 90 ps from the
+mean before and at under 20 ps after, with every port register within 35 ps,
+and setup after the tree unchanged (-42.2 ps against -42.0 ps).
 The constraints are then
 read again, so that the port budgets count from the registers' mean clock
 arrival with the built tree.
