@@ -4,19 +4,19 @@ paq,bench_frame_cycles,129601
 paq,bench_ingest_cycles,129600
 paq,bench_lanes,4
 paq,bench_solve_cycles,3476
-paq,cell_area_um2,13858.6
+paq,cell_area_um2,13880.8
 paq,core_area_um2,41972.7
 paq,die_area_um2,42883.1
 paq,die_aspect,1.25
 paq,excepted_endpoints,3994
 paq,exceptions,14
-paq,hold_slack_ns,-0.012151
+paq,hold_slack_ns,0.003924
 paq,ingest_lane_cycles,518400
 paq,max_delays_ns,1
 paq,period_ns,1
-paq,power_mw,85.8298
-paq,setup_slack_ns,-0.020603
+paq,power_mw,85.7734
+paq,setup_slack_ns,0.013912
 paq,sustained_extra_cycles,1
-paq,synth_cells,86636
+paq,synth_cells,87493
 paq,timed_endpoints,56211
-paq,wire_length_um,400105
+paq,wire_length_um,406252
