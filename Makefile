@@ -162,6 +162,13 @@ check-views:
 	echo "check-views: $$missing of $(words $(VIEWS_FILES)) views missing or empty"; \
 	test $$missing = 0
 
+.PHONY: compare-models
+
+# Worst clock-to-output, input setup and input hold of the timing models with
+# the feedthrough wires against the nofeed set (a report, run after views)
+compare-models:
+	$(PYTHON) flow/scripts/compare_models.py $(VIEWS_DIR)
+
 .PHONY: image
 
 # Layout picture of the final database for the run records

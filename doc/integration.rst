@@ -107,13 +107,13 @@ VDD     M6     y = 2.704 + 2.304 k     79 east, 79 west (k = 0 to 78)
 VSS     M6     y = 1.552 + 2.304 k     80 east, 80 west (k = 0 to 79)
 ======  =====  ======================  ==================================
 
-The current below is that of 85.83 mW, the power that sign-off's power check
-measured at the typical corner (0.70 V) on run r11, which is 122.6 mA on each
+The current below is that of 85.77 mW, the power that sign-off's power check
+measured at the typical corner (0.70 V) on run r12, which is 122.5 mA on each
 rail. The power does not depend on the grid. No run has
 split the current by pin yet, so the table shares it evenly over the pins of
 each rail. The wider M6 ends can carry more than their share.
 
-.. list-table:: Supply current by edge, 85.83 mW at 0.70 V (run r11), shared evenly
+.. list-table:: Supply current by edge, 85.77 mW at 0.70 V (run r12), shared evenly
    :header-rows: 1
    :widths: 10 10 16 22 22
 
@@ -125,12 +125,12 @@ each rail. The wider M6 ends can carry more than their share.
    * - north
      - M7
      - 1,194 and 1,194
-     - 57.5 mA and 57.5 mA
+     - 57.5 mA and 57.4 mA
      - 0.048 mA and 0.048 mA
    * - south
      - M7
      - 1,194 and 1,194
-     - 57.5 mA and 57.5 mA
+     - 57.5 mA and 57.4 mA
      - 0.048 mA and 0.048 mA
    * - east
      - M6
@@ -145,7 +145,7 @@ each rail. The wider M6 ends can carry more than their share.
    * - all
      -
      - 2,546 and 2,548
-     - 122.6 mA and 122.6 mA
+     - 122.5 mA and 122.5 mA
      -
 
 4.2 Drop budget
@@ -158,8 +158,8 @@ its own 3%, measured from its supply pins with every pin held at the supply.
 The top must hold the drop at the strap ends within what is left of the
 chip's budget once the block's 3% is taken, on every pin of all four edges.
 
-Run r11's sign-off read 2.85% on ``VDD`` (20.0 mV) and 2.96% on ``VSS``
-(20.7 mV) at 85.83 mW, within the block's share, worst at the accumulator
+Run r12's sign-off read 2.85% on ``VDD`` (20.0 mV) and 2.96% on ``VSS``
+(20.7 mV) at 85.77 mW, within the block's share, worst at the accumulator
 macro ``u_moment.acc_gen[1].u_accum.u_ram`` (77.508, 106.512 um), over the
 middle of the die, far from every edge. The block's ``VSS`` drop lies 0.04%
 of the supply under its share, so the drop grows over 3% with any power
@@ -178,13 +178,16 @@ that none of its shapes, power included, lies on a reserved track in the GDS
 and in the LEF abstract. Its own M7 wires and straps use the two free tracks of
 each three, and the top can route over the block only on the reserved tracks.
 ``make checks`` holds the routed DEF, the GDS and the abstract to this rule,
-and found all three clean in run r11.
+and found all three clean in run r12.
 
-In run r11, 13 signal nets of the block ran on M7 beside a reserved track, for
-48.3 um in all. With a wire of the M7 width (0.032 um) on every reserved
-track over the die height, ``make feedthrough-timing`` read 0.7 ps less setup
-slack at the slow corner and 0.9 ps more hold slack at the fast corner, with
-the flow's extraction.
+In run r12, 24 signal nets of the block ran on M7 beside a reserved track, for
+80.4 um in all. With a wire of the M7 width (0.032 um) on every reserved
+track over the die height, ``make feedthrough-timing`` read setup at
++11.6 ps at the slow corner (0.1 ps less than without the wires) and hold at
++6.0 ps at the fast corner, with the flow's extraction. The block therefore
+meets setup and hold at both corners with the top's feedthroughs in place;
+sign-off, which times the block without them, read +13.9 ps of setup and
++3.9 ps of hold.
 
 6 Clocks and port timing
 ========================
@@ -271,19 +274,20 @@ timed.
 The budgets of section 6.2 count from the mean clock arrival at the block's
 registers, so the top needs that latency to place them against the block's
 clock pins. The mean arrival at the port registers is given below from run
-r11's sign-off clock check. Run r11 held 8 of the 1,079 port registers of clk
-outside the 50 ps window at SS (up to 61.2 ps after the mean, at
-``u_solver.u_packer.valid[0]``), and none at TT and FF.
+r12's sign-off clock check. Every port register lay within the 50 ps window
+at every corner: on clk at most 36.4 ps from the mean at SS (early, at
+``u_solver.lane_gen[4].u_lane.slope_1[0]``), 25.3 ps at TT and 20.1 ps at
+FF; on hclk at most 6.0 ps.
 
 =======  ======  ========================  =====================
 Clock    Corner  Mean register arrival     Source
 =======  ======  ========================  =====================
-clk      SS      368.0 ps                  run r11, sign-off
-clk      TT      272.2 ps                  run r11, sign-off
-clk      FF      218.0 ps                  run r11, sign-off
-hclk     SS      129.0 ps                  run r11, sign-off
-hclk     TT      95.4 ps                   run r11, sign-off
-hclk     FF      76.4 ps                   run r11, sign-off
+clk      SS      372.1 ps                  run r12, sign-off
+clk      TT      274.9 ps                  run r12, sign-off
+clk      FF      220.0 ps                  run r12, sign-off
+hclk     SS      128.4 ps                  run r12, sign-off
+hclk     TT      95.0 ps                   run r12, sign-off
+hclk     FF      75.9 ps                   run r12, sign-off
 =======  ======  ========================  =====================
 
 Each Liberty model carries the latency of both clocks at its own corner. The
@@ -356,7 +360,7 @@ section 7.2, and in the Hasselt-PAQ Interface, section 3.
 Scan is full, in eight chains, each in one clock domain. ``test_mode`` and
 ``scan_en`` are held low in mode func and high in mode shift, in which both
 clocks run at 10 ns. ``scan_en`` is also the test enable of every clock gate,
-and ``test_mode`` bypasses the reset synchronizers. The chains of run r11 are
+and ``test_mode`` bypasses the reset synchronizers. The chains of run r12 are
 given below.
 
 =======  =================================  =======  ========================
@@ -369,8 +373,8 @@ Chain    Ports                              Clock    Length (flip-flops)
 
 The chains hold 13,619 flip-flops in all. The order of every chain and its
 inversion parity are in the flow's scan report (``scan_chains.txt``). The
-shift simulation of ``make checks`` passed through all eight chains in run
-r11.
+shift simulation of ``make checks`` passed through all eight chains of run
+r12's final netlist.
 
 9 Estimates
 ===========
@@ -383,11 +387,15 @@ are estimates:
 
 * setup and hold of every path to or from a macro pin at every corner, in
   sign-off and in the timing models. Run r08's worst hold, -5.63 ps at
-  the address input of map bank 2, is such a path.
-* the power of 85.8 mW, to which the power check adds an assumed 2.0 mW for
-  each fakeram_256x64 and 1.5 mW for each fakeregfile_64x64 (22.0 mW for the
-  twelve macros), and with it the supply currents of section 4.1 and the drop
-  of section 4.2.
+  the address input of map bank 2, was such a path; in run r12 no macro
+  path is the worst of any mode and corner.
+* the power of 85.77 mW (run r12), of which the twelve macros take 66.3 mW:
+  44.3 mW from their typical Liberty power tables (2.82 mW for each
+  fakeram_256x64, 5.44 mW for each fakeregfile_64x64, from the power
+  check's instance report) and an assumed 2.0 mW for each fakeram_256x64
+  and 1.5 mW for each fakeregfile_64x64 (22.0 mW) that the power check
+  adds. The supply currents of section 4.1 and the drop of section 4.2
+  rest on it.
 
 10 Hand-off views
 =================
@@ -410,25 +418,6 @@ main set. The nofeed sessions read the same constraints, but they can pick
 other reference registers for the port budgets, because the registers' clock
 arrivals move with the parasitics.
 
-File                       Contents
-=========================  ====================================================
-paq.lef                    abstract with the supply pins and the reserved M7
-                           tracks free
-paq_func_slow.lib          timing model of mode func at SS
-paq_func_fast.lib          timing model of mode func at FF
-paq_func_typical.lib       timing model of mode func at TT
-paq_shift_*.lib            the same three corners for mode shift
-paq_*_nofeed.lib           the six models without the feedthrough wires
-paq.v                      netlist without physical-only cells
-paq_phys.v                 netlist with the physical-only cells and the
-                           supply connections
-paq.spef                   parasitics of the final layout with the
-                           feedthrough wires
-paq_nofeed.spef            parasitics of the final layout without them
-paq_func.sdc               constraints of mode func, as timed in the models
-paq_shift.sdc              constraints of mode shift, as timed in the models
-=========================  ====================================================
-=======
 The Liberty models and the SPEF are written with a wire on every reserved M7
 track, which stands in for the top's feedthroughs. A set without those wires
 is kept beside them, named ``paq_*_nofeed.lib`` and ``paq_nofeed.spef``.
@@ -443,51 +432,63 @@ The views are listed below with the command and the run that made each.
      - Made by
    * - ``paq.lef``
      - abstract with the supply pins and the reserved M7 tracks free
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_func_slow.lib``
      - timing model of mode func at SS, with the feedthrough wires
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_func_fast.lib``
      - timing model of mode func at FF, with the feedthrough wires
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_func_typical.lib``
      - timing model of mode func at TT, with the feedthrough wires
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_shift_*.lib``
      - the same three corners for mode shift
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_*_nofeed.lib``
      - the six timing models without the feedthrough wires
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq.v``
      - netlist without physical-only cells
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_phys.v``
      - netlist with the physical-only cells (taps and fillers)
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq.spef``
      - parasitics of the final layout, with the feedthrough wires
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_nofeed.spef``
      - parasitics of the final layout without the feedthrough wires
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_func.sdc``
      - constraints of mode func, as timed in the models
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``paq_shift.sdc``
      - constraints of mode shift, as timed in the models
-     - ``make views``, run r11
+     - ``make views``, run r12
    * - ``6_final.gds``
      - layout, with nothing above M7 (no V7, M8, V8 or M9 shape), in
        ``build/flow/results/asap7/paq/base``
-     - ``make finish``, run r11
+     - ``make finish``, run r12
 
-The views come from run r11's final database, which is not signed off
-(setup, hold and port skew miss, see the README). On it the feedthrough
-wires added 0.17 pF to the extracted 63.1 pF. On run r09's staged database
-they made the worst clock-to-output of the models 1.5 to 2.7 ps longer and
-the worst input hold constraint 1.0 to 1.8 ps larger; run r11's models were
-not compared.
+The views come from run r12's final database, the one that sign-off
+passed. On it the feedthrough wires added 0.183 pF to the extracted
+64.116 pF (``views_spef_feed.rpt`` against ``views_spef_nofeed.rpt``).
+``make compare-models`` on run r12's views read the wires' cost in the
+models, as the largest table entry of each kind of arc:
+
+==========  ==================  ==================  ==================
+Corner      Clock to output     Input setup         Input hold
+==========  ==================  ==================  ==================
+slow        879.5 ps, +3.2 ps   302.9 ps, -0.3 ps   266.3 ps, +1.7 ps
+typical     614.9 ps, +2.2 ps   212.8 ps, -0.2 ps   202.5 ps, +1.2 ps
+fast        466.4 ps, +1.6 ps   165.1 ps, -0.2 ps   168.9 ps, +1.0 ps
+==========  ==================  ==================  ==================
+
+The figures are those of mode func; mode shift's models gave the same. The
+largest entries lie at the largest slew and load index of each table. On
+run r09's staged database the wires had made the worst clock-to-output 1.5
+to 2.7 ps longer and the worst input hold constraint 1.0 to 1.8 ps larger.
 
 The total capacitance of both extractions is reported in
 ``views_spef_feed.rpt`` and ``views_spef_nofeed.rpt`` under the flow's

@@ -163,6 +163,12 @@ The moment unit (at half the planned lanes), the map and the summary ring came
 in 4,100 cells under theirs. The count is within the size check, which allows
 150,000 cells.
 
+The one RTL change since the freeze, the carry-save contrast denominator of
+the similarity unit (run r12, see the r12 record of the runs
+folder), raised the synthesized count to 87,493 standard cells in run r12's
+sign-off, 857 more. The change touches the similarity unit alone; the unit
+table above was not counted again.
+
 2 Frame format and geometry
 ===========================
 
@@ -694,7 +700,8 @@ pitch: as many straps and M5 crossings as r08, with signal channels of
 0.608 um. Scaled by r08's sign-off figures, it should drop about 20 mV
 (2.8%) on VDD; on VSS its dome read 0.59 of r08's (r10's grid 0.56), which
 scales to 3.0%, on the limit. Sign-off read 2.85% on VDD and 2.96% on VSS on
-run r11's final database, at 85.83 mW.
+run r11's final database, at 85.83 mW, and the same on run r12's, at
+85.77 mW.
 
 ==========  ========  ==============================
 Layer       Width     Pitch of a VDD and VSS pair
@@ -758,7 +765,11 @@ registers, which had not moved, 61.2 ps after the mean at SS. A tree-stage
 trial of the present rules on r11's placement moved all 39; the port probe
 (``flow/scripts/port_probe.tcl``) read those eight at about 90 ps from the
 mean before and at under 20 ps after, with every port register within 35 ps,
-and setup after the tree unchanged (-42.2 ps against -42.0 ps).
+and setup after the tree unchanged (-42.2 ps against -42.0 ps). In run r12,
+on its own placement, 12 port registers lay over 35 ps after the tree and
+all 12 moved, two of them onto buffers beside the upper tree buffer;
+sign-off then read every port register of clk within 36.4 ps of the mean
+at SS and the clock-pin slew at 49.2 ps at TT.
 The constraints are then
 read again, so that the port budgets count from the registers' mean clock
 arrival with the built tree.
@@ -816,12 +827,15 @@ Run     Setup, flow         Setup, sign-off     Hold FF, flow       Hold FF, sig
 r07     1.6 ps worse        reference           1.9 ps better       reference
 r08     -0.36 ps            +1.70 ps            -5.69 ps            -5.63 ps
 r09     -20.91 ps           -17.21 ps           -10.42 ps           -9.61 ps
+r12     +11.7 ps            +13.9 ps            +5.8 ps             +3.9 ps
 ======  ==================  ==================  ==================  ==================
 
 The flow's extraction reads setup 1.6 to 3.7 ps worse than sign-off, so the
 ECO's 2 ps setup margin leaves sign-off at or above the flow's figure. Hold at
 the fast corner agrees within 1.9 ps either way, which the 6 ps hold margin
-covers. The larger gap lies between global route and the routed block: with
+covers. Run r12's figures (the flow's on the final database, from ``make
+feedthrough-timing`` without the wires) lie in the same range: setup 2.2 ps
+worse in the flow, hold 1.9 ps better. The larger gap lies between global route and the routed block: with
 10 ps of hold margin at global route, run r08's bank inputs fell to -7.1 ps
 after detailed routing and run r09's worst register pair to -10.4 ps, a loss of
 17 to 20 ps. The macro inputs therefore carry 15 ps of extra hold margin in
@@ -850,7 +864,10 @@ pin that the router names and runs it again. The second run stopped at its
 spacing of clock nets from the supply rails on M1 and M2, which sign-off's
 routing check does not hold clock nets to. Sign-off then read hold at
 +3.1 ps at every mode and corner, with lvs, routing and the sampled DRC
-windows clean. Placement-based repair with a complete new detailed route was tried
+windows clean. In run r12, within ``make flow``, it put 21 buffers at 21
+endpoints; the router needed four passes (234, 210, 210 and no violation)
+and did not stop on a pin, and sign-off read hold at +3.9 ps at FF.
+Placement-based repair with a complete new detailed route was tried
 first and dropped: on runs r06 and r07 the router routed every net again over
 the existing wires, and counted about two million violations in its first
 pass.

@@ -179,9 +179,27 @@ um2 without macros.
      - 0 (router after 8 passes; sign-off drc and routing clean)
      - 13,859 (sign-off)
      - r11_wide_straps.rst
+   * - r12 port balance trials (two), r11's placement
+     - clock tree
+     - -42.0 and -42.2
+     - -129.3 and -121.1
+     - 4.8
+     - not routed
+     - not routed
+     - not kept
+     - r12_signoff_pass.rst
+   * - r12 make signoff, clean clone, carry-save denominator
+     - sign-off (SIGNOFF PASS, 29 passed, after the pending rows went)
+     - +13.9 (sign-off)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 (router; sign-off drc and routing clean)
+     - 13,881 (sign-off)
+     - r12_signoff_pass.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
-is that of run r11 (runs/paq_routed.png, from make image on its final
+is that of run r12 (runs/paq_routed.png, from make image on its final
 database).
 
 Hold figures before the clock tree are with ideal clocks and are not repaired
