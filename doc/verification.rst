@@ -374,8 +374,10 @@ they stay survivors.
 
 Coverage had three branches that no run reached. Two are now reached and one
 cannot be, so the coverage check of the sign-off counts 326 of 327 branches
-(99.7%) and 860 of 863 lines, against 324 branches before. The three lines
-left are the body of the unreachable branch.
+(99.7%) and 860 of 863 lines, against 324 branches before. Run r12's
+sign-off, on the RTL with the carry-save contrast denominator, counted 328
+of 329 branches and 861 of 864 lines. The three lines left are the body of
+the unreachable branch.
 
 ===========================  ==============================================  ================================
 Branch                       Condition                                       Reached by
