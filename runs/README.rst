@@ -197,6 +197,16 @@ um2 without macros.
      - 0 (router; sign-off drc and routing clean)
      - 13,881 (sign-off)
      - r12_signoff_pass.rst
+   * - r13 make flow, views and checks, clean clone at d864b46; release
+       sign-off
+     - sign-off with --release (SIGNOFF PASS, 29 passed)
+     - +13.9 (sign-off)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 (as r12, same final DEF)
+     - 13,881 (sign-off)
+     - r13_clean_repeat.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
 is that of run r12 (runs/paq_routed.png, from make image on its final

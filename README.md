@@ -17,7 +17,11 @@ passed, and it failed only on the pending rows of setup, hold and port skew,
 which had nothing left under them. The rows were removed at `d864b46`,
 where no input of the flow, the views or the checks had changed, and the
 sign-off step ran again on r12's results, once as `make signoff` runs it
-and once with `--release`; both gave `SIGNOFF PASS`. The earlier runs took
+and once with `--release`; both gave `SIGNOFF PASS`. Run r13 then ran the
+whole flow, the views and the checks again from a clean clone at
+`d864b46` and repeated r12 exactly (the same final DEF, netlist and
+abstract, byte for byte); its sign-off with `--release` gave `SIGNOFF
+PASS` with r12's figures. The earlier runs took
 the design there: r05 was the first full pass, r08 the first `make signoff`
 from a clean checkout (`SIGNOFF FAIL`, 20 checks passed), r09 to r11 the
 grid, tree, hold and ECO fixes, and r12 the RTL change of the contrast
@@ -62,7 +66,8 @@ and from `make checks`, as their records in `runs/` give them;
 |---|---|
 | Flow, views and checks | run r12, `make signoff THREADS=12` from a clean clone at `c2be69d` |
 | Sign-off of the release | `signoff run signoff/paq.toml --release` at `d864b46` on r12's results: `SIGNOFF PASS paq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| Commits between | `c2be69d` to `d864b46` changed no input of the flow, the views or the checks (pending rows removed, recorded figures, documents, the port probe, the proof of the contrast denominator) |
+| Repeat from a clean clone | run r13: `make flow`, `make views` and `make checks` from a clean clone at `d864b46` (THREADS=12), the same final DEF, netlist and abstract as r12; `signoff run signoff/paq.toml --release` on its results: `SIGNOFF PASS`, 29 passed, figures equal to r12's record |
+| Commits between | `c2be69d` to `d864b46` changed no input of the flow, the views or the checks (pending rows removed, recorded figures, documents, the port probe, the proof of the contrast denominator); the commits after `d864b46` change documents, runs/, CI's set-up and add `make compare-models`, a report that no stage runs |
 | Views | `make views` on r12's final database, listed in the integration notes |
 | Misses | none in sign-off; the weaknesses that stay are listed under Status |
 
@@ -140,7 +145,7 @@ only pytest and, where the Python in use lacks it, the klayout module.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: model tests, the proof of the carry-save contrast denominator (`make test-equiv`: the RTL block against its one-line reference, and a seeded fault that it must reject), the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,mutants,coverage` (goals are judged by the whole run only) beside the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
-| `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and `SIGNOFF_ARGS=--release` judges the release bars (the two can't be given together: a release compares its figures with the record) |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, the threshold-voltage ECO, the hold ECO, fill, final report and GDS, each stage from the saved database of the one before |
 | `make eco` | threshold-voltage swaps on the routed block for the last slew, setup and hold misses, with the flow's extraction at both corners; no cell moves and no wire changes (part of `make flow`) |
 | `make eco-hold` | delay buffers at the hold misses that the swaps leave, legalized with every other cell locked and routed incrementally (part of `make flow` from the commit after run r11) |
