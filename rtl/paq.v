@@ -2,7 +2,7 @@
 // paq.v : Hasselt-PAQ quality lookahead engine top
 // ----------------------------------------------------------------------------
 module paq #(
-    parameter LANES = 4
+    parameter LANES = `ifdef PAQ_LANES `PAQ_LANES `else 4 `endif
 ) (
     input         clk,
     input         rst_n,

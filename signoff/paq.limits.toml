@@ -79,7 +79,8 @@ load_ff = 5.0
 
 # Throughput on 960x540 frames: ingest at one pixel per lane per cycle,
 # a solve of at most 3,500 cycles, and a sustained frame no longer than
-# its ingest plus one solve
+# its ingest plus one solve, counted from the end of the frame before it.
+# The solve of the largest frame (1,024x512, 2,048 blocks) is bounded too.
 
 [[goal]]
 figure = "ingest_lane_cycles"
@@ -91,8 +92,12 @@ figure = "bench_solve_cycles"
 max = 3500
 
 [[goal]]
+figure = "bench_largest_solve_cycles"
+max = 3500
+
+[[goal]]
 figure = "sustained_extra_cycles"
-value = "bench_frame_cycles - 518400 / bench_lanes"
+value = "bench_sustained_cycles - 518400 / bench_lanes"
 max = 3500
 
 # Outline, fixed at RTL freeze: a rectangle of 231.525 x 185.220 um,
