@@ -74,7 +74,8 @@
       "+test=flow +seed=3",
       "+test=framing",
       "+test=registers",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=largest"
     ],
     "defines": {
       "PAQ_LANES": "4"

@@ -115,15 +115,15 @@ of the offset.
 
 The runs are listed below with what each covers and the design-review
 finding that it answers. The numbers in the frame column are entries of the
-frame list. The reset run is made with seeds 1 and 2, so that eleven runs
+frame list. The reset run is made with seeds 1 and 2, so that twelve runs
 are made in all.
 
 ===========================  ==========  =================================================  =========
 Run (plusargs)               Frames      Covers                                             Finding
 ===========================  ==========  =================================================  =========
-``+test=workload``           0, 1        two back-to-back 960x540 frames with all sources   R6
+``+test=workload``           0, 1        two back-to-back 960x540 frames with all sources   R6, D2
                                          valid and ``m_ofs_tready`` high, the partial last
-                                         block row (540 lines), the four figures
+                                         block row (540 lines), the five figures
 ``+test=context``            2 to 5, 3   back-to-back frames whose QPs, clamps, threshold,  R1
                                          target range, mask and geometry all differ, a
                                          commit during each solve, a second commit held
@@ -189,6 +189,10 @@ Run (plusargs)               Frames      Covers                                 
                                          clocks at 10 ns) for 40 cycles with both resets
                                          released, then functional mode through both
                                          resets and two more frames
+``+test=largest``            38          one 1024x512 frame (2,048 blocks, every block      D4
+                                         row full) with all sources valid and
+                                         ``m_ofs_tready`` high, the solve of the largest
+                                         frame
 ===========================  ==========  =================================================  =========
 
 Findings R7 to R10 concern the floorplan, the power grid, the abstract and
@@ -242,21 +246,24 @@ must raise IRQ with its number, and ``irq`` must follow ``CTRL.irq_enable``.
 5 Figures
 =========
 
-The workload run prints the figures below. They are measured in ``clk``
-cycles at the ports and are not checked by the bench, because the limits on
-them are goals of the sign-off.
+The workload and largest runs print the figures below. They are measured in
+``clk`` cycles at the ports and are not checked by the bench, because the
+limits on them are goals of the sign-off.
 
-=================  ==========================================================================
-Figure             Measurement
-=================  ==========================================================================
-ingest_cycles      first frame, from its first accepted input beat to its last, inclusive
-solve_cycles       first frame, from the cycle after its last input beat is accepted to its
-                   last offset beat accepted, inclusive
-lanes              the value of ``PAQ_LANES``
-frame_cycles       second frame, sent right after the first with all sources valid, from
-                   its first accepted input beat to its last, inclusive
-cycles             every run, ``clk`` cycles from time zero to the end
-=================  ==========================================================================
+====================  ========================================================================
+Figure                Measurement
+====================  ========================================================================
+ingest_cycles         first frame, from its first accepted input beat to its last, inclusive
+solve_cycles          first frame, from the cycle after its last input beat is accepted to its
+                      last offset beat accepted, inclusive
+lanes                 the value of ``PAQ_LANES``
+frame_cycles          second frame, sent right after the first with all sources valid, from
+                      its first accepted input beat to its last, inclusive
+sustained_cycles      second frame, from the cycle after the first frame's last accepted input
+                      beat to its own last, inclusive, so that a hold between frames counts
+largest_solve_cycles  frame 38 in the largest run, counted as ``solve_cycles``
+cycles                every run, ``clk`` cycles from time zero to the end
+====================  ========================================================================
 
 The bench cannot see the last record write, so ``solve_cycles`` also
 includes the latency of the moment and similarity pipelines after the last

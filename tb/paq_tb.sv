@@ -1142,6 +1142,23 @@ module paq_tb;
     $display("FIGURE solve_cycles %0d", tag_answer[first] - tag_last[first]);
     $display("FIGURE lanes %0d", `PAQ_LANES);
     $display("FIGURE frame_cycles %0d", tag_last[second] - tag_first[second] + 1);
+    $display("FIGURE sustained_cycles %0d", tag_last[second] - tag_last[first]);
+  endtask
+
+  // one 1024x512 frame of 2,048 blocks, solve figure
+  task automatic test_largest();
+    int tag;
+
+    watchdog = 200000;
+    power_on();
+    apply_settings(frames[38]);
+    tag = queue_frame(frames[38], 0);
+    expect_frame(38, 0, tag);
+    wait_answered(180000);
+    check_ring();
+    expect_idle_status();
+
+    $display("FIGURE largest_solve_cycles %0d", tag_answer[tag] - tag_last[tag]);
   endtask
 
   // settings travel with their frame, commits during a solve
@@ -2006,7 +2023,8 @@ module paq_tb;
   initial begin
     #0;
     if (!(test_name inside {"workload", "context", "realign", "resets", "sensitivity",
-                            "geometry", "flow", "framing", "registers", "testmode"}))
+                            "geometry", "flow", "framing", "registers", "testmode",
+                            "largest"}))
       fail($sformatf("unknown test '%s'", test_name));
   end
 
@@ -2020,5 +2038,6 @@ module paq_tb;
   initial begin #0; if (test_name == "framing")     begin test_framing();     finish_test(); end end
   initial begin #0; if (test_name == "registers")   begin test_registers();   finish_test(); end end
   initial begin #0; if (test_name == "testmode")    begin test_testmode();    finish_test(); end end
+  initial begin #0; if (test_name == "largest")     begin test_largest();     finish_test(); end end
 
 endmodule
