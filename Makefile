@@ -169,6 +169,22 @@ check-views:
 compare-models:
 	$(PYTHON) flow/scripts/compare_models.py $(VIEWS_DIR)
 
+.PHONY: pin-currents
+
+# Supply current of each pin edge from the whole sign-off's drop analysis
+# (a report, written by make signoff)
+PIN_IR_DIR ?= $(SIGNOFF_OUT)/paq/ir
+
+pin-currents:
+	$(PYTHON) flow/scripts/pin_currents.py signoff/paq_sources.toml $(PIN_IR_DIR)
+
+.PHONY: unit-sizes
+
+# Cells, flip-flops and area of each unit in the synthesized netlist
+unit-sizes: tech
+	$(PYTHON) flow/scripts/unit_sizes.py $(FLOW_RESULTS)/1_2_yosys.v $(PLATFORM_COPY)/lib/NLDM \
+	    $(PLATFORM_COPY)/lef/fakeram_256x64.lef $(PLATFORM_COPY)/lef/fakeregfile_64x64.lef
+
 .PHONY: image
 
 # Layout picture of the final database for the run records
@@ -238,7 +254,7 @@ SIGNOFF_OUT    := build/signoff
 .PHONY: test test-model test-bench test-flow test-checks test-equiv early
 
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_pin_currents.py
 
 # The project's physical checks against their clean and bad cases
 test-checks: tech
@@ -320,6 +336,7 @@ signoff:
 	status=0; \
 	$(MAKE) checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/paq || status=1; \
+	$(MAKE) --no-print-directory pin-currents > $(SIGNOFF_OUT)/pin_currents.txt || status=1; \
 	exit $$status
 
 # Bench and flow run side by side; each half fails the target on its own.
