@@ -65,8 +65,9 @@ runs are named by their plusargs (see the verification plan).
      - The sustained frame period was hidden, since ingest was measured only
        on a frame with a free map.
      - medium
-     - The bench also prints ``frame_cycles``, and a locked goal holds it to
-       the ingest time plus 3,500 cycles.
+     - The bench also prints ``frame_cycles``. A locked goal held it to the
+       ingest time plus 3,500 cycles until finding D2 moved the goal to
+       ``sustained_cycles``.
      - bench ``test=workload``, sign-off goals
    * - R7
      - A 12 um bank channel leaves too little room for two lanes and the hold
@@ -153,3 +154,62 @@ settled in the specification and the reference model.
      - A core reset clears the committed settings and settings-valid, and every
        ``tready`` stays low until a commit completes (specification 7.2).
      - bench ``test=resets``
+
+3 Review of the derivative paq8
+===============================
+
+The plan for the eight-lane derivative ``paq8`` was reviewed against the
+budgets of both levels before its work began. The table gives each finding,
+its fix, and the run that covers it. D1 and D3 belong to the derivative, so
+they stay open until its own runs.
+
+.. list-table:: Findings of the review of the derivative
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.0 drops 2.96% on ``VSS`` at the accumulator column, so about
+       1.4% more current there crosses the 3% limit. Eight lanes double the
+       lanes' switching, the column's read-modify-write runs twice as often,
+       and a new strap that reaches an edge is a new supply pin.
+     - high
+     - The derivative gets its own outline (D3) and its own supply pins, on
+       the same layers and edges. Its grid is judged with the power of the
+       clock-tree database, and the integration notes give the current of
+       each pin edge from the sign-off drop analysis.
+     - open for the derivative until its drop map and sign-off ``ir`` check.
+       For release 1.0 the current per edge and the largest pin current come
+       from the whole sign-off's drop analysis (``make pin-currents``,
+       integration notes section 4.1, run r14)
+   * - D2
+     - ``frame_cycles`` starts at the second frame's first accepted beat, so
+       a design that holds ``tready`` low between two frames reports no stall.
+     - high
+     - The bench also prints ``sustained_cycles``, counted from the cycle
+       after the first frame's last accepted beat. The locked goals bound it
+       by the ingest time plus 3,500 cycles.
+     - bench ``test=workload`` at four and eight lanes, the ``goals`` check
+       of the whole sign-off (run r14)
+   * - D3
+     - A drop-in outline at release 1.0's size holds the derivative's cells
+       and macros at 48.1% of the core at the first placement, above the 46%
+       that the requirements set.
+     - medium
+     - The derivative is sized as the requirements say, 46% at its first
+       placement and width 1.25 times height. Its die area joins its locked
+       limits once that placement fixes it.
+     - open for the derivative until its outline check and die goals
+   * - D4
+     - The solve was measured only at 2,040 blocks. A target loop one cycle
+       longer passes there but misses the limit at 2,048 blocks.
+     - medium
+     - The bench solves a 1,024x512 frame (2,048 blocks), checks its offsets
+       against the model and prints ``largest_solve_cycles``. The locked
+       goals bound it by 3,500 cycles.
+     - bench ``test=largest`` at four and eight lanes, the ``goals`` check of
+       the whole sign-off (run r14)

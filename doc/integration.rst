@@ -108,45 +108,63 @@ VSS     M6     y = 1.552 + 2.304 k     80 east, 80 west (k = 0 to 79)
 ======  =====  ======================  ==================================
 
 The current below is that of 85.77 mW, the power that sign-off's power check
-measured at the typical corner (0.70 V) on run r12, which is 122.5 mA on each
-rail. The power does not depend on the grid. No run has
-split the current by pin yet, so the table shares it evenly over the pins of
-each rail. The wider M6 ends can carry more than their share.
+measured at the typical corner (0.70 V), which is 122.5 mA on each rail. Each
+pin's current is taken from the whole sign-off's drop analysis of run r14
+(``make pin-currents``), as the current that leaves the pin's node of the
+grid. The currents of all pins add up to the instances' current. The wide M6
+ends on the east and west edges carry about a third of each rail, and the
+west edge, nearer the accumulator column, carries the most.
 
-.. list-table:: Supply current by edge, 85.77 mW at 0.70 V (run r12), shared evenly
+.. list-table:: Supply current by edge, 85.77 mW at 0.70 V (run r14)
    :header-rows: 1
-   :widths: 10 10 16 22 22
+   :widths: 10 8 14 14 14 20 20
 
    * - Edge
      - Layer
      - Pins, VDD and VSS
-     - Current per edge, VDD and VSS
-     - Current per pin, VDD and VSS
+     - VDD current
+     - VSS current
+     - Largest VDD pin
+     - Largest VSS pin
    * - north
      - M7
      - 1,194 and 1,194
-     - 57.5 mA and 57.4 mA
-     - 0.048 mA and 0.048 mA
+     - 41.30 mA
+     - 41.10 mA
+     - 0.115 mA (x = 131.408 um)
+     - 0.106 mA (x = 132.624 um)
    * - south
      - M7
      - 1,194 and 1,194
-     - 57.5 mA and 57.4 mA
-     - 0.048 mA and 0.048 mA
+     - 38.47 mA
+     - 38.58 mA
+     - 0.110 mA (x = 131.408 um)
+     - 0.108 mA (x = 132.624 um)
    * - east
      - M6
      - 79 and 80
-     - 3.8 mA and 3.8 mA
-     - 0.048 mA and 0.048 mA
+     - 17.26 mA
+     - 17.30 mA
+     - 0.314 mA (y = 157.072 um)
+     - 0.324 mA (y = 155.920 um)
    * - west
      - M6
      - 79 and 80
-     - 3.8 mA and 3.8 mA
-     - 0.048 mA and 0.048 mA
+     - 25.50 mA
+     - 25.56 mA
+     - 0.554 mA (y = 90.256 um)
+     - 0.557 mA (y = 86.800 um)
    * - all
      -
      - 2,546 and 2,548
-     - 122.5 mA and 122.5 mA
+     - 122.53 mA
+     - 122.53 mA
      -
+     -
+
+An even share would put 0.048 mA on every pin. The largest M6 pin carries
+about 11 times that, so the top's joins at the east and west edges must be
+sized for the largest pin, not for the average.
 
 4.2 Drop budget
 ---------------

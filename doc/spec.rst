@@ -42,22 +42,28 @@ summary     16-entry ring of 64-bit per-frame summaries                         
 host        AHB-Lite slave, register file, clock-domain crossings, interrupt   none
 ==========  =================================================================  =============================
 
-The ingest lane count is the parameter ``LANES`` of module ``paq``. Its legal
+The ingest lane count is the parameter ``LANES`` of module ``paq``, whose
+default is the define ``PAQ_LANES``, or 4 where it is not defined. Its legal
 values are 4 and 8, because it must divide the eight pixels of a stream beat
 and the 16 pixels of a block row. With eight lanes a beat is consumed every
-cycle. With four lanes a beat is consumed every second cycle.
+cycle. With four lanes a beat is consumed every second cycle. Release 1.0
+(level ``paq``, ``design.json``) has four lanes. The derivative ``paq8`` is
+the same RTL with ``PAQ_LANES`` = 8 (``designs/paq8.json``).
 
-The sizes of the units at ``LANES = 4`` are given below. They were counted
-from the synthesized netlist of the frozen RTL, which has exactly the 86,648
-cells of run r08's synthesis (86,636 standard cells and the twelve macros).
-Cells with a hierarchical instance name (flip-flops, clock gates and macros)
-are assigned to a unit by its prefix (``u_solver``, ``u_map`` and so on). The
-other cells have generated names, so each is assigned by the prefix of the net
-that it drives, or else by the unit of the cells that it feeds. Cell areas are those of the SS Liberty
-views and macro areas those of the LEF. The plan's estimates (Hasselt-PAQ
-implementation plan, section 2) were made for eight lanes.
+The sizes of the units of release 1.0 are given below. They were counted by
+``make unit-sizes`` (``flow/scripts/unit_sizes.py``) from the synthesized
+netlist of run r13, which is run r12's netlist with only the checkout path
+in its source attributes changed. It has 87,493 standard cells and the
+twelve macros. Cells with a hierarchical instance name (flip-flops, clock
+gates and macros) are assigned to a unit by its prefix (``u_solver``,
+``u_map`` and so on). The other cells have generated names, so each is
+assigned by the prefix of the net that it drives, else by the unit of most
+of the cells that it feeds, else by the unit of its drivers. Cell areas are
+those of the SS Liberty views and macro areas those of the LEF. The plan's
+estimates (Hasselt-PAQ implementation plan, section 2) were made for eight
+lanes.
 
-.. list-table:: Size by unit at LANES = 4, frozen RTL (run r08's synthesis)
+.. list-table:: Size by unit at LANES = 4, release 1.0 (run r13's synthesis)
    :header-rows: 1
    :widths: 14 20 10 10 12 20 14
 
@@ -70,30 +76,30 @@ implementation plan, section 2) were made for eight lanes.
      - Plan, cells
    * - ingest
      - ``u_ingest``
-     - 4,259
+     - 4,362
      - 964
-     - 586.3 um2
+     - 595.1 um2
      -
      - 1,500
    * - frame queue
      - ``u_frame_queue``
-     - 5,152
+     - 4,813
      - 1,351
-     - 713.9 um2
+     - 714.1 um2
      -
      -
    * - moment
      - ``u_moment``
-     - 10,789
+     - 10,823
      - 1,527
-     - 1,422.2 um2
+     - 1,426.0 um2
      - 936.3 um2 (four fakeregfile_64x64)
      - 12,000
    * - similarity
      - ``u_similarity``
-     - 28,391
+     - 28,494
      - 6,116
-     - 4,063.4 um2
+     - 4,072.8 um2
      -
      - 15,000
    * - map
@@ -105,23 +111,23 @@ implementation plan, section 2) were made for eight lanes.
      - 1,500
    * - solver
      - ``u_solver``
-     - 32,835
+     - 33,827
      - 2,308
-     - 4,040.4 um2
+     - 4,118.2 um2
      -
      - 11,500
    * - summary
      - ``u_summary``
-     - 976
+     - 970
      - 848
-     - 260.4 um2
+     - 260.1 um2
      -
      - 2,500
    * - host
      - ``u_host``, ``u_host_core``
-     - 4,051
+     - 4,021
      - 500
-     - 467.2 um2
+     - 466.1 um2
      -
      - 2,000
    * - reset and top level
@@ -133,41 +139,43 @@ implementation plan, section 2) were made for eight lanes.
      -
    * - total
      -
-     - 86,636
+     - 87,493
      - 13,619
-     - 11,571.8 um2
+     - 11,670.5 um2
      - 6,554.2 um2
      - 46,000
 
 The frame queue holds the tokens and contexts of the frames in flight from
 the join to the solver (section 5.2) and is part of ingest. The host row counts both
 of its halves, ``u_host`` in the hclk domain and ``u_host_core`` in the clk
-domain. Counting the unnamed cells by the cells that feed them instead moves
-up to about 2,300 cells between units.
+domain. On the frozen RTL's netlist, counting the unnamed cells by the cells
+that feed them instead moved up to about 2,300 cells between units.
 
 The plan put the block at about 50,000 instances (46,000 cells by unit before
-the clock tree and repair). The frozen RTL has 86,636 standard cells at four
-lanes, so the estimate was low by about 36,600 cells and the block is 1.73
+the clock tree and repair). Release 1.0 has 87,493 standard cells at four
+lanes, so the estimate was low by about 37,500 cells and the block is 1.75
 times its planned size. Run r01 counted 94,816 cells at eight lanes. The
-excess lies in the four units below, 44,700 cells over their estimates.
+excess lies in the four units below, 45,500 cells over their estimates.
 
-* solver: 32,835 cells against 11,500. The eight lanes take 26,709 of them,
-  each lane with its 24 x 17 slope multiplier (section 3.6).
-* similarity: 28,391 cells against 15,000. The three pipelined dividers of
-  sections 3.2 and 3.4 take 16,973 cells, 4,608 of them flip-flops.
-* ingest: 9,411 cells with the frame queue against 1,500. The frame queue
-  alone takes 5,152 cells, 1,351 of them flip-flops.
-* host: 4,051 cells against 2,000.
+* solver: 33,827 cells against 11,500. Each of the eight lanes has its own
+  24 x 17 slope multiplier (section 3.6).
+* similarity: 28,494 cells against 15,000. The three pipelined dividers of
+  sections 3.2 and 3.4 took 16,973 of the unit's cells and 4,608 of its
+  flip-flops in run r08's count.
+* ingest: 9,175 cells with the frame queue against 1,500. The frame queue
+  alone takes 4,813 cells, 1,351 of them flip-flops.
+* host: 4,021 cells against 2,000.
 
 The moment unit (at half the planned lanes), the map and the summary ring came
-in 4,100 cells under theirs. The count is within the size check, which allows
+in 4,000 cells under theirs. The count is within the size check, which allows
 150,000 cells.
 
-The one RTL change since the freeze, the carry-save contrast denominator of
-the similarity unit (run r12, see the r12 record of the runs
-folder), raised the synthesized count to 87,493 standard cells in run r12's
-sign-off, 857 more. The change touches the similarity unit alone; the unit
-table above was not counted again.
+The same script gives the table of the frozen RTL before run r12's change
+exactly (86,636 cells, run r08's synthesis). The change, a carry-save
+contrast denominator in the similarity unit, added 857 cells in all, but
+the counts moved in several units (solver +992, frame queue -339, ingest
++103, similarity +103), because synthesis shares and restructures logic
+across the flattened hierarchy.
 
 2 Frame format and geometry
 ===========================
@@ -347,8 +355,15 @@ passed to the similarity unit, one block every ``16 / LANES`` cycles. The
 similarity unit has the same initiation interval and writes one record per
 block.
 
-Ingest of a 960x540 frame takes ``2 * 60 * 540 = 64,800`` cycles at eight lanes
-and 129,600 at four, with all sources valid and a free map.
+Ingest of a 960x540 frame takes ``2 * 60 * 540 = 64,800`` beats, one beat a
+cycle at eight lanes and one every second cycle at four, with all sources
+valid and a free map. The join spends two cycles at the start of each frame
+(states hunt and start) before it takes the first beat, while the skid
+buffers take two beats. At four lanes the two cycles are hidden by the
+two-cycle beat rate and ingest takes 129,600 cycles. At eight lanes they are
+not, and ingest takes 64,802 cycles (the bench at eight lanes, section 10),
+which is 518,416 lane-cycles, 16 over the 518,400 of the requirements. This
+is open for the derivative ``paq8``.
 
 4.2 Solve
 ---------
@@ -381,7 +396,10 @@ beat. A pass of ``n`` addresses takes ``n + 7`` cycles, because the next
 pass's first read issues eight edges after the last read of the one before. At
 2,040 blocks a solve takes ``12 * (255 + 7) + 255`` cycles plus the output
 pipeline, start and drain, about 3,410 cycles, against the limit of 3,500 with
-the output sink always ready.
+the output sink always ready. The bench measures 3,476 cycles at 2,040 blocks
+and 3,489 at 2,048 blocks (a 1,024x512 frame, the largest), from the last
+input beat, so its figures include the moment and similarity pipelines
+ahead of the solver. At eight lanes the same figures are 3,474 and 3,487.
 
 4.3 Map hand-over
 -----------------
@@ -396,9 +414,14 @@ of the line that completes the first block row of a frame (line
 frame still has records in flight. Every ``tready`` is low while the join
 waits. Later block rows never wait.
 
-At 960x540 the next frame's first block row completes about 1,800 cycles after
-its first beat, so the inputs stall for about 1,700 cycles per frame and a
-sustained frame takes about 66,500 cycles.
+At 960x540 and eight lanes the next frame's first block row completes about
+1,800 cycles after its first beat, while the solve of the frame before ends
+about 3,470 cycles after its last beat. The inputs therefore stall for about
+1,670 cycles per frame, and a sustained frame takes 66,473 cycles from the
+last beat of the frame before (bench at eight lanes). At four lanes the
+first block row completes about 3,840 cycles after the first beat, after the
+solve of the frame before, so the join never waits and a sustained frame
+takes 129,602 cycles, the ingest time and the two cycles of the frame start.
 
 5 Streams
 =========
@@ -871,3 +894,35 @@ Placement-based repair with a complete new detailed route was tried
 first and dropped: on runs r06 and r07 the router routed every net again over
 the existing wires, and counted about two million violations in its first
 pass.
+
+10 Derivative paq8
+==================
+
+The derivative ``paq8`` is the same RTL with eight ingest lanes
+(``PAQ_LANES`` = 8). Its design description is ``designs/paq8.json``, which
+sets the define for the RTL and for the bench. Its top module is ``paq``,
+and its ports, clocks, modes, port budgets, memories, pin edges and grid
+rules are those of release 1.0. The synthesized netlist of ``paq`` does not
+change with the define in place: ``make synth`` at one checkout path gave the
+same ``1_2_yosys.v`` (md5 ``98cce51d3d5cd0e4a86686d35932781c``) before and
+after it was added (run r14 record).
+
+The bench runs at both lane counts from the same source. Its figures on the
+RTL are given below, from the bench check of run r14 at four lanes and from
+``signoff run signoff/paq.toml --only design,bench -D
+design=designs/paq8.json`` at eight (run r14 record). Every run of the bench
+passes at both.
+
+======================  ==========  ==========  ===================================
+Figure                  4 lanes     8 lanes     Limit
+======================  ==========  ==========  ===================================
+ingest_cycles           129,600     64,802      518,400 lane-cycles
+solve_cycles            3,476       3,474       3,500
+frame_cycles            129,601     66,473
+sustained_cycles        129,602     66,473      ingest time plus 3,500
+largest_solve_cycles    3,489       3,487       3,500
+======================  ==========  ==========  ===================================
+
+At eight lanes the ingest of 64,802 cycles is 16 lane-cycles over the limit,
+because of the two cycles of the frame start (section 4.1). The derivative
+has no sign-off configuration yet, so this goal is not judged at eight lanes.

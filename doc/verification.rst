@@ -273,46 +273,59 @@ specification defines.
 6 Results
 =========
 
-The runs below were made on the RTL with ``LANES`` = 4 (``PAQ_LANES`` = 4)
-under Verilator 5.046, each at ``+period_ns=1.0``, by the bench check of the
-sign-off. Times are the wall-clock seconds that Verilator reports for the
-simulation alone. The eleven runs take 7.9 s together, with the machine
-shared.
+The runs below were made on the RTL under Verilator 5.046, each at
+``+period_ns=1.0``, by the bench check of the sign-off: at four lanes in the
+whole sign-off of run r14, and at eight lanes by ``signoff run
+signoff/paq.toml --only design,bench -D design=designs/paq8.json`` at the
+same commit. Times are the wall-clock seconds that Verilator reports for the
+simulation alone. The twelve runs take 6.8 s together at four lanes and
+4.9 s at eight, with the machine shared.
 
-=======================  ======  ============  ========
-Run                      Result  clk cycles    Time (s)
-=======================  ======  ============  ========
-test=workload            pass    263,301       3.10
-test=context             pass    15,941        0.15
-test=realign             pass    10,356        0.11
-test=resets,seed=1       pass    151,308       1.34
-test=resets,seed=2       pass    151,350       1.34
-test=sensitivity         pass    7,291         0.09
-test=geometry            pass    135,606       1.23
-test=flow,seed=3         pass    35,356        0.39
-test=framing             pass    14,266        0.11
-test=registers           pass    23,763        0.22
-test=testmode            pass    4,033         0.06
-=======================  ======  ============  ========
+=======================  ======  ==============  ========  ==============  ========
+Run                      Result  4 lanes cycles  Time (s)  8 lanes cycles  Time (s)
+=======================  ======  ==============  ========  ==============  ========
+test=workload            pass    263,301         1.94      135,371         1.06
+test=context             pass    15,941          0.12      10,181          0.10
+test=realign             pass    10,356          0.09      8,311           0.07
+test=resets,seed=1       pass    151,308         1.23      137,713         1.04
+test=resets,seed=2       pass    151,350         1.08      137,555         1.11
+test=sensitivity         pass    7,291           0.06      4,271           0.05
+test=geometry            pass    135,606         0.78      70,181          0.48
+test=flow,seed=3         pass    35,356          0.23      26,416          0.17
+test=framing             pass    14,266          0.11      11,521          0.06
+test=registers           pass    23,763          0.18      23,728          0.16
+test=testmode            pass    4,033           0.04      3,463           0.04
+test=largest             pass    135,186         0.99      69,651          0.62
+=======================  ======  ==============  ========  ==============  ========
 
-The workload run printed the figures below.
+The workload and largest runs printed the figures below.
 
-==============  =========
-Figure          Value
-==============  =========
-ingest_cycles   129,600
-solve_cycles    3,476
-lanes           4
-frame_cycles    129,601
-==============  =========
+======================  ========  ========
+Figure                  4 lanes   8 lanes
+======================  ========  ========
+ingest_cycles           129,600   64,802
+solve_cycles            3,476     3,474
+lanes                   4         8
+frame_cycles            129,601   66,473
+sustained_cycles        129,602   66,473
+largest_solve_cycles    3,489     3,487
+======================  ========  ========
 
 At four lanes the first block row of the second frame completes about 3,840
 cycles after its first beat, later than the end of the first frame's solve,
-so the second frame is not held at the join and ``frame_cycles`` exceeds the
-ingest time by one cycle.
+so the second frame is not held at the join. ``frame_cycles`` exceeds the
+ingest time by one cycle and ``sustained_cycles`` by two, the cycles of the
+frame start (specification section 4.1). At eight lanes the second frame's
+first beat follows the first frame's last beat at once, so both figures are
+equal, and the join holds the second frame for 1,671 cycles at its line 15
+until the first frame's solve ends. The two cycles of the frame start also
+make the eight-lane ingest 64,802 cycles, two over the 64,800 of one beat a
+cycle.
 
-Every run also passed from a random start state and from all ones
-(``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``), and the reset
+Every run at four lanes also passed from a random start state and from all
+ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``) before the
+largest run was added, and the workload and largest runs passed so at both
+lane counts. The reset
 run passed with seeds 3 to 10 and the flow run with seeds 1 to 8. The
 realign, framing and testmode runs also passed with seeds 2 to 9, which move
 the phase of ``HCLK``. In the reset run with seed 1, 4 of the reads ended

@@ -207,6 +207,16 @@ um2 without macros.
      - 0 (as r12, same final DEF)
      - 13,881 (sign-off)
      - r13_clean_repeat.rst
+   * - r14 whole sign-off at 0ba150c on r13's results, new bench figures;
+       bench at eight lanes (trial)
+     - sign-off (record failed on the two new figures, then --record)
+     - +13.9 (sign-off)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 (r13's layout)
+     - 13,881 (sign-off)
+     - r14_bench_figures.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
 is that of run r12 (runs/paq_routed.png, from make image on its final

@@ -51,12 +51,13 @@ with the same figures.
 | Supply drop | at most 3% (locked limit), fed at the die-edge strap ends | 2.85% on VDD (20.0 mV), 2.96% on VSS (20.7 mV) | r12 | `c2be69d` |
 | Clock-pin slew and port skew | at most 60 ps at TT; port registers within 50 ps of the mean | clock-pin slew 49.2 ps at TT; port skew 36.4 ps on clk at SS (0 of 1,079 port registers over 50 ps), 6.0 ps on hclk | r12 | `c2be69d` |
 | Power | (estimate) | 85.77 mW at TT | r12 | `c2be69d` |
-| Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | r12 sign-off bench (`test=workload`) | `c2be69d` |
-| Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | r12 sign-off bench (`test=workload`) | `c2be69d` |
-| Sustained frame | ingest plus at most 3,500 | ingest plus 1 | r12 sign-off bench (`test=workload`) | `c2be69d` |
+| Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | r14 sign-off bench (`test=workload`) | `0ba150c` |
+| Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | r14 sign-off bench (`test=workload`) | `0ba150c` |
+| Solve of the largest frame (1,024x512, 2,048 blocks) | 3,500 cycles or fewer | 3,489 (counted as the solve above) | r14 sign-off bench (`test=largest`) | `0ba150c` |
+| Sustained frame | ingest plus at most 3,500, from the cycle after the previous frame's last beat | ingest plus 2 (129,602 cycles) | r14 sign-off bench (`test=workload`) | `0ba150c` |
 
-Figures from the bench come from the bench check of r12's sign-off on the
-RTL. Layout and timing figures come from the sign-off runs of the runs named
+Figures from the bench come from the bench check of r14's sign-off on the
+RTL, which measured release 1.0 again with the bench of release 1.0.1. Layout and timing figures come from the sign-off runs of the runs named
 and from `make checks`, as their records in `runs/` give them;
 `runs/signoff.csv` holds r12's recorded figures.
 
@@ -70,6 +71,21 @@ and from `make checks`, as their records in `runs/` give them;
 | Commits between | `c2be69d` to `d864b46` changed no input of the flow, the views or the checks (pending rows removed, recorded figures, documents, the port probe, the proof of the contrast denominator); the commits after `d864b46` change documents, runs/, CI's set-up and add `make compare-models`, a report that no stage runs |
 | Views | `make views` on r12's final database, listed in the integration notes |
 | Misses | none in sign-off; the weaknesses that stay are listed under Status |
+
+## Release 1.0.1
+
+Release 1.0.1 keeps the layout of release 1.0 and measures it with a bench
+that also counts the sustained frame from the end of the frame before and
+solves the largest frame (1,024x512). It adds the lane count as a define
+for the derivative `paq8`, the supply current of each pin edge from the
+sign-off drop analysis, and the size by unit of the release RTL.
+
+| Item | Value |
+|---|---|
+| Layout | release 1.0's (runs r12 and r13); the synthesized netlist is unchanged, `1_2_yosys.v` has the same MD5 before and after the define was added |
+| Whole sign-off | run r14 at `0ba150c` on run r13's results: every check passed but the record, which lacked the two new figures; the run with `--record` then gave `SIGNOFF PASS paq: 28 passed` |
+| Bench at eight lanes | every run passes on the RTL (trial outside CI, run r14 record) |
+| Misses | none at level `paq` |
 
 ## Status
 
@@ -88,6 +104,7 @@ Left open, none of them a sign-off miss:
 - Sign-off's rtl check rests 63 of its 43,910 compare points on 20,000 random cycles instead of a proof, and both equivalence checks compare only with `scan_en` and `test_mode` at 0. The scan flush simulation of `make checks` shifts patterns through each of the eight chains of the final netlist; scan capture is not compared.
 - Sign-off's DRC deck ran on 92 of the die's 456 windows, and 142,659 markers lie in 13 rules that stock blocks break too, which it does not judge.
 - The macros have typical timing and power views only, so every macro path and the power, supply current and drop are estimates (integration notes, section 9). The drop on VSS, 2.96%, is 0.04% of the supply under its limit.
+- At eight lanes (the derivative `paq8`, tried on the RTL only) ingest takes 64,802 cycles, 16 lane-cycles over the 518,400 of the requirements, because the join spends two cycles at each frame's start; four lanes hide them (specification section 4.1, run r14). Coverage and mutants have not run at eight lanes.
 - Hold at FF, +3.9 ps, is the smallest margin; the flow's extraction reads hold 1.9 ps better than sign-off (run r12 record, section 7).
 
 ## RTL freeze
@@ -151,6 +168,9 @@ only pytest and, where the Python in use lacks it, the klayout module.
 | `make eco-hold` | delay buffers at the hold misses that the swaps leave, legalized with every other cell locked and routed incrementally (part of `make flow` from the commit after run r11) |
 | `make synth floorplan place cts route eco eco-hold finish` | the same stages one at a time |
 | `make views` | the hand-off views with and without a wire on every reserved M7 track: one extraction for each set, then one session a mode, corner and set, and a check that every view was written (see the integration notes) |
+| `make pin-currents` | the supply current of each pin edge and the largest pin of each rail, from the drop analysis of the whole sign-off run (a report; `make signoff` writes it to `build/signoff/pin_currents.txt`) |
+| `make unit-sizes` | cells, flip-flops and area of each unit in the synthesized netlist (specification section 1.1) |
+| `signoff run signoff/paq.toml --only design,bench -D design=designs/paq8.json --out build/signoff/paq8-bench` | the bench at eight lanes on the RTL of the derivative `paq8`, a trial outside CI |
 | `make compare-models` | the worst clock-to-output, input setup and input hold of the timing models with the feedthrough wires against the set without them (a report) |
 | `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist and the four-state reset simulation |
 | `make feedthrough-timing` | setup and hold with a wire on every reserved M7 track, against the same layout without them |
