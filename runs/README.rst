@@ -217,6 +217,15 @@ um2 without macros.
      - 0 (r13's layout)
      - 13,881 (sign-off)
      - r14_bench_figures.rst
+   * - r15 release sign-off at 862e58e on r13's results (release 1.0.1)
+     - sign-off with --release (SIGNOFF PASS, 29 passed)
+     - +13.9 (sign-off)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 (r13's layout)
+     - 13,881 (sign-off)
+     - r14_bench_figures.rst, section 7
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
 is that of run r12 (runs/paq_routed.png, from make image on its final

@@ -154,7 +154,26 @@ file.
 specification section 1.1 (87,493 cells, 13,619 flip-flops). On the frozen
 RTL's netlist it gives the old table exactly (86,636 cells).
 
-7 Open
+7 Release run r15
+=================
+
+At ``862e58e``, the commit with the renewed record and the documents, in a
+clean clone whose build folder holds hard links to run r13's flow results,
+``signoff run signoff/paq.toml -j 8 --release`` ran from 01:12 to 01:54
+(42 min, beside the project's CI run). It compared its figures with the
+record of run r14:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS paq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` has ``"release": true``. This is the sign-off of release
+1.0.1. A clean clone of the same commit passed the CI script with an empty
+home folder in 12 min.
+
+8 Open
 ======
 
 * At eight lanes ingest takes 64,802 cycles, 518,416 lane-cycles against the

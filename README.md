@@ -25,7 +25,11 @@ PASS` with r12's figures. The earlier runs took
 the design there: r05 was the first full pass, r08 the first `make signoff`
 from a clean checkout (`SIGNOFF FAIL`, 20 checks passed), r09 to r11 the
 grid, tree, hold and ECO fixes, and r12 the RTL change of the contrast
-denominator and the port balance (see `runs/README.rst`). The block is one
+denominator and the port balance (see `runs/README.rst`). Release 1.0.1
+keeps that layout and was signed off again in run r15 (`SIGNOFF PASS`,
+29 passed, with `--release`), judged by a bench that also measures the
+sustained frame from the end of the frame before and the solve of the
+largest frame. The block is one
 flat level, so its sign-off timing is flat timing.
 
 ## Targets and results
@@ -84,6 +88,8 @@ sign-off drop analysis, and the size by unit of the release RTL.
 |---|---|
 | Layout | release 1.0's (runs r12 and r13); the synthesized netlist is unchanged, `1_2_yosys.v` has the same MD5 before and after the define was added |
 | Whole sign-off | run r14 at `0ba150c` on run r13's results: every check passed but the record, which lacked the two new figures; the run with `--record` then gave `SIGNOFF PASS paq: 28 passed` |
+| Release sign-off | run r15, `signoff run signoff/paq.toml -j 8 --release` at `862e58e` on run r13's results: `SIGNOFF PASS paq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, record 25 of 25, `"release": true` |
+| Commits after | the README and the run records only |
 | Bench at eight lanes | every run passes on the RTL (trial outside CI, run r14 record) |
 | Misses | none at level `paq` |
 
