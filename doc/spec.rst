@@ -911,7 +911,9 @@ The bench runs at both lane counts from the same source. Its figures on the
 RTL are given below, from the bench check of run r14 at four lanes and from
 ``signoff run signoff/paq.toml --only design,bench -D
 design=designs/paq8.json`` at eight (run r14 record). Every run of the bench
-passes at both.
+passes at both. At eight lanes the bench also reaches 99.65% of the lines
+and 99.69% of the branches and catches 30 of 30 and 17 of 20 mutants, as at
+four.
 
 ======================  ==========  ==========  ===================================
 Figure                  4 lanes     8 lanes     Limit

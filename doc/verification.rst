@@ -320,7 +320,9 @@ first beat follows the first frame's last beat at once, so both figures are
 equal, and the join holds the second frame for 1,671 cycles at its line 15
 until the first frame's solve ends. The two cycles of the frame start also
 make the eight-lane ingest 64,802 cycles, two over the 64,800 of one beat a
-cycle.
+cycle. At eight lanes coverage reached 99.65% of the lines and 99.69% of the
+branches, and the mutant check caught 30 of 30 and 17 of 20 with the same
+survivors as at four lanes (run r14 record, section 7).
 
 Every run at four lanes also passed from a random start state and from all
 ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``) before the

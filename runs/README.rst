@@ -225,7 +225,7 @@ um2 without macros.
      - 0
      - 0 (r13's layout)
      - 13,881 (sign-off)
-     - r14_bench_figures.rst, section 7
+     - r14_bench_figures.rst, section 8
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
 is that of run r12 (runs/paq_routed.png, from make image on its final

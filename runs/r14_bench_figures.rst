@@ -154,7 +154,21 @@ file.
 specification section 1.1 (87,493 cells, 13,619 flip-flops). On the frozen
 RTL's netlist it gives the old table exactly (86,636 cells).
 
-7 Release run r15
+7 Coverage and mutants at eight lanes
+=====================================
+
+At ``53006ac``, ``signoff run signoff/paq.toml -j 4 --only
+design,bench,coverage,mutants -D design=designs/paq8.json`` (7 min) tried
+the rest of the bench's checks at eight lanes. The bench reaches the same
+bars as at four lanes, with the same three control survivors:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 142 s
+   PASS  mutants      2 of 2 items passed, 415 s
+   figures: lines_percent=99.65 branches_percent=99.69 mutants_percent=100 control_mutants_percent=85
+
+8 Release run r15
 =================
 
 At ``862e58e``, the commit with the renewed record and the documents, in a
@@ -173,7 +187,7 @@ Its ``report.json`` has ``"release": true``. This is the sign-off of release
 1.0.1. A clean clone of the same commit passed the CI script with an empty
 home folder in 12 min.
 
-8 Open
+9 Open
 ======
 
 * At eight lanes ingest takes 64,802 cycles, 518,416 lane-cycles against the
@@ -181,4 +195,3 @@ home folder in 12 min.
   at each frame's start before it takes the first beat, which four lanes
   hide in their two-cycle beat rate. No run fails on it, and the derivative
   has no sign-off configuration yet, so no goal judged it.
-* Coverage and mutants were not run at eight lanes.

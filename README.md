@@ -90,7 +90,7 @@ sign-off drop analysis, and the size by unit of the release RTL.
 | Whole sign-off | run r14 at `0ba150c` on run r13's results: every check passed but the record, which lacked the two new figures; the run with `--record` then gave `SIGNOFF PASS paq: 28 passed` |
 | Release sign-off | run r15, `signoff run signoff/paq.toml -j 8 --release` at `862e58e` on run r13's results: `SIGNOFF PASS paq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, record 25 of 25, `"release": true` |
 | Commits after | the README and the run records only |
-| Bench at eight lanes | every run passes on the RTL (trial outside CI, run r14 record) |
+| Bench at eight lanes | every run passes on the RTL; coverage 99.65% of lines and 99.69% of branches, mutants 30 of 30 and 17 of 20 (trials outside CI, run r14 record) |
 | Misses | none at level `paq` |
 
 ## Status
@@ -110,7 +110,7 @@ Left open, none of them a sign-off miss:
 - Sign-off's rtl check rests 63 of its 43,910 compare points on 20,000 random cycles instead of a proof, and both equivalence checks compare only with `scan_en` and `test_mode` at 0. The scan flush simulation of `make checks` shifts patterns through each of the eight chains of the final netlist; scan capture is not compared.
 - Sign-off's DRC deck ran on 92 of the die's 456 windows, and 142,659 markers lie in 13 rules that stock blocks break too, which it does not judge.
 - The macros have typical timing and power views only, so every macro path and the power, supply current and drop are estimates (integration notes, section 9). The drop on VSS, 2.96%, is 0.04% of the supply under its limit.
-- At eight lanes (the derivative `paq8`, tried on the RTL only) ingest takes 64,802 cycles, 16 lane-cycles over the 518,400 of the requirements, because the join spends two cycles at each frame's start; four lanes hide them (specification section 4.1, run r14). Coverage and mutants have not run at eight lanes.
+- At eight lanes (the derivative `paq8`, tried on the RTL only) ingest takes 64,802 cycles, 16 lane-cycles over the 518,400 of the requirements, because the join spends two cycles at each frame's start; four lanes hide them (specification section 4.1, run r14).
 - Hold at FF, +3.9 ps, is the smallest margin; the flow's extraction reads hold 1.9 ps better than sign-off (run r12 record, section 7).
 
 ## RTL freeze
