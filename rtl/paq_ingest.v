@@ -162,8 +162,9 @@ module paq_ingest #(
 
     wire numbers_equal = (number_src == number_rec0) && (number_src == number_rec1);
 
-    // Numbers exactly eight apart leave no stream behind. Every stream then
-    // drops its frame, to avoid waiting for ever.
+    // A difference of eight counts as ahead for the earlier stream in the
+    // order s_src, s_rec0, s_rec1, so unequal numbers always leave a stream
+    // behind and the drop of every stream is never selected.
     wire [2:0] mismatch_drop = (behind != 3'b000) ? behind : 3'b111;
 
     // ------------------------------------------------------------------------
@@ -198,7 +199,7 @@ module paq_ingest #(
 
     wire gate_open = !queue_normal_pending && solver_map_free && !(tok_valid_q && !tok_error_q);
 
-    wire [143:0] start_ctx = {17'd0, set_blocks_q, frame_number_q, qp_b, qp_a, qp_base, set_q};
+    wire [143:0] start_ctx = {17'd0, set_blocks_q, number_src, qp_b, qp_a, qp_base, set_q};
     wire [143:0] skip_ctx  = {17'd0, set_blocks_q, next_number_q, 24'd0, set_q};
 
     // ------------------------------------------------------------------------
@@ -214,27 +215,40 @@ module paq_ingest #(
     wire run_check = in_run && all_valid && queue_ready && first_group;
     wire run_break = run_check && (sof_bad || last_bad);
     wire gate_wait = in_run && all_valid && at_gate && !gate_open;
-    wire advance   = in_run && all_valid && queue_ready && !run_break && !gate_wait;
-    wire beat_pop  = advance && last_group;
+    wire qp_bad    = (qp_b <= qp_a);
 
     wire hunt_discard  = in_hunt && ((head_valid & ~head_sof) != 3'b000);
     wire hunt_mismatch = in_hunt && all_sof && !numbers_equal;
     wire hunt_start    = in_hunt && all_sof && numbers_equal && set_valid_q && queue_ready;
 
+    // Fast start: a frame that needs no error frame ahead of it and has a
+    // clean first beat takes that beat in the hunt cycle, so back-to-back
+    // frames lose no cycle. Every other start goes through state start.
+    wire skip_due   = issued_any_q && (number_src != last_issued_q) &&
+                      (number_src != last_issued_q + 4'd1);
+    wire fast_start = hunt_start && !skip_due && !qp_bad && (head_last == 3'b000) &&
+                      (set_q[17:8] != 10'd0);
+
     wire start_skip  = in_start && (next_number_q != frame_number_q) && queue_ready;
     wire start_frame = in_start && (next_number_q == frame_number_q) && queue_ready;
-    wire qp_bad      = (qp_b <= qp_a);
+
+    wire advance   = in_run && all_valid && queue_ready && !run_break && !gate_wait || fast_start;
+    wire beat_pop  = advance && last_group;
+    wire frame_done = beat_pop && frame_end;
 
     assign allow = set_valid_q && !gate_wait;
 
+    // A break on the first beat pops the three start-of-frame heads, so that
+    // the hunt does not find the same frame again.
     always @(*) begin
         pop = 3'b000;
-        if (in_hunt) begin
+        if (hunt_mismatch) begin
+            pop = mismatch_drop;
+        end else if (in_hunt && !fast_start) begin
             pop = head_valid & ~head_sof;
-            if (hunt_mismatch) begin
-                pop = mismatch_drop;
-            end
         end else if (start_frame && qp_bad) begin
+            pop = 3'b111;
+        end else if (run_break && frame_first_beat) begin
             pop = 3'b111;
         end else if (beat_pop) begin
             pop = 3'b111;
@@ -252,7 +266,11 @@ module paq_ingest #(
         end else begin
             case (state_q)
                 STATE_HUNT: begin
-                    if (hunt_start) begin
+                    if (fast_start) begin
+                        last_issued_q <= number_src;
+                        issued_any_q  <= 1'b1;
+                        state_q       <= STATE_RUN;
+                    end else if (hunt_start) begin
                         state_q <= STATE_START;
                     end
                 end
@@ -264,7 +282,7 @@ module paq_ingest #(
                     end
                 end
                 default: begin
-                    if (run_break || (beat_pop && frame_end)) begin
+                    if (run_break || frame_done) begin
                         state_q <= STATE_HUNT;
                     end
                 end
@@ -289,7 +307,7 @@ module paq_ingest #(
         if (rst) begin
             ctx_q       <= 144'd0;
             gate_line_q <= 11'd0;
-        end else if (start_frame) begin
+        end else if (start_frame || fast_start) begin
             ctx_q       <= start_ctx;
             gate_line_q <= (set_q[17:7] > 11'd15) ? 11'd15 : set_q[17:7] - 11'd1;
         end
@@ -298,8 +316,10 @@ module paq_ingest #(
     // ------------------------------------------------------------------------
     // Position in the frame
     // ------------------------------------------------------------------------
+    // Position returns to zero when a frame ends, so that a fast start finds
+    // it there.
     always @(posedge clk) begin
-        if (rst || start_frame) begin
+        if (rst || start_frame || run_break || frame_done) begin
             beat_q     <= 7'd0;
             line_q     <= 11'd0;
             row_base_q <= 11'd0;
@@ -328,8 +348,8 @@ module paq_ingest #(
             tok_valid_q <= 1'b0;
             tok_error_q <= 1'b0;
         end else begin
-            tok_valid_q <= start_skip || start_frame && qp_bad || run_break || beat_pop && frame_end;
-            tok_error_q <= !(beat_pop && frame_end);
+            tok_valid_q <= start_skip || start_frame && qp_bad || run_break || frame_done;
+            tok_error_q <= !frame_done;
         end
     end
 
@@ -338,7 +358,7 @@ module paq_ingest #(
             tok_ctx_q <= skip_ctx;
         end else if (start_frame) begin
             tok_ctx_q <= start_ctx;
-        end else if (run_break || beat_pop && frame_end) begin
+        end else if (run_break || frame_done) begin
             tok_ctx_q <= ctx_q;
         end
     end
@@ -389,7 +409,9 @@ module paq_ingest #(
         end
     endgenerate
 
-    wire [10:0] row_lines = frame_lines - {line_q[10:4], 4'd0};
+    // A fast start forms its first group before the context is loaded.
+    wire [10:0] group_lines = in_hunt ? set_q[17:7] : frame_lines;
+    wire [10:0] row_lines   = group_lines - {line_q[10:4], 4'd0};
 
     // A frame that breaks after the first beat of a segment leaves the moment
     // pre-accumulator open. One closing group is sent as the first line of a
@@ -417,11 +439,25 @@ module paq_ingest #(
             pix_seg_last_q    <= beat_q[0] && last_group;
             pix_col_q         <= beat_q[6:1];
             pix_row_first_q   <= (line_q[3:0] == 4'd0);
-            pix_row_last_q    <= (line_q[3:0] == 4'd15) || (line_q == frame_lines - 11'd1);
+            pix_row_last_q    <= (line_q[3:0] == 4'd15) || (line_q == group_lines - 11'd1);
             pix_height_q      <= (row_lines > 11'd15) ? 5'd16 : row_lines[4:0];
             pix_block_q       <= row_base_q + {5'd0, beat_q[6:1]};
             pix_frame_first_q <= (line_q[10:4] == 7'd0);
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Context for the similarity unit
+    // ------------------------------------------------------------------------
+
+    // The similarity unit takes the context with block 0, which leaves the
+    // moment unit as late as two cycles after the last beat of a one-row
+    // frame. The copy is one cycle late, so a fast start of the next frame
+    // does not reach it before then.
+    reg [143:0] ctx_late_q;
+
+    always @(posedge clk) begin
+        ctx_late_q <= ctx_q;
     end
 
     // ------------------------------------------------------------------------
@@ -438,7 +474,7 @@ module paq_ingest #(
     assign pix_height      = pix_height_q;
     assign pix_block       = pix_block_q;
     assign pix_frame_first = pix_frame_first_q;
-    assign ctx             = ctx_q;
+    assign ctx             = ctx_late_q;
 
     assign tok_valid = tok_valid_q;
     assign tok_error = tok_error_q;
