@@ -45,7 +45,7 @@ rm -rf "$work"
 mkdir -p "$work"
 cd "$work" || exit 2
 
-# Compile and run
+# Compile
 # shellcheck disable=SC2086
 iverilog -g2012 -DPAQ_LANES=4 -o reset.vvp -s paq_reset_tb "${models[@]}" $sources "$bench" \
     >compile.log 2>&1
@@ -54,21 +54,40 @@ if [ $? -ne 0 ]; then
     echo "reset: compile failed, see $work/compile.log" >&2
     exit 2
 fi
-timeout 600 vvp -n reset.vvp >reset.log 2>&1
-status=$?
-cat reset.log
-if [ $status -ne 0 ]; then
-    echo "reset: simulation stopped with status $status" >&2
-    exit 2
-fi
+
+# Runs
+# Each order is a run of its own, so that every one starts from X and none
+# inherits the state that another left behind.
+status=0
+for order in both core_first host_first; do
+    log=reset_$order.log
+    timeout 600 vvp -n reset.vvp +order=$order >"$log" 2>&1
+    code=$?
+    cat "$log"
+    if [ $code -ne 0 ]; then
+        echo "reset: $order simulation stopped with status $code" >&2
+        status=2
+        continue
+    fi
+
+    verdict=$(grep -E '^RESET (PASS|FAIL)$' "$log" | tail -1)
+    case "$verdict" in
+        "RESET PASS") echo "reset: $order PASS" ;;
+        "RESET FAIL")
+            echo "reset: $order FAIL"
+            [ $status -eq 0 ] && status=1
+            ;;
+        *)
+            echo "reset: no verdict in $work/$log" >&2
+            status=2
+            ;;
+    esac
+done
 
 # Verdict
-verdict=$(grep -E '^RESET (PASS|FAIL)$' reset.log | tail -1)
-case "$verdict" in
-    "RESET PASS") exit 0 ;;
-    "RESET FAIL") exit 1 ;;
-    *)
-        echo "reset: no verdict in $work/reset.log" >&2
-        exit 2
-        ;;
+case $status in
+    0) echo "RESET PASS" ;;
+    1) echo "RESET FAIL" ;;
+    *) echo "RESET ERROR" ;;
 esac
+exit $status
