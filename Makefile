@@ -251,7 +251,7 @@ timing-summary: flow-home
 SIGNOFF_CONFIG := signoff/paq.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: test test-model test-bench test-flow test-checks test-equiv early
+.PHONY: test test-model test-bench test-flow test-checks test-equiv test-reset early
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_pin_currents.py
@@ -267,6 +267,31 @@ test-equiv:
 	@if tests/equiv/run_cden.sh build/equiv/bad tests/cases/cden_bad.v; then \
 	  echo "test-equiv: the seeded fault passed the proof"; exit 1; \
 	else echo "test-equiv: the seeded fault was rejected"; fi
+
+# The reset simulation on the RTL and on two copies that it must reject:
+# tests/cases/reset_sync_bad.v stretches the core reset path to 32 stages,
+# and tests/cases/host_wait_bad.patch drops the reset of the host's wait flag.
+# A rejection is a verdict of FAIL (exit 1), so a copy that fails to compile
+# or run fails the target.
+RESET_BAD := build/reset-bad
+
+test-reset:
+	tests/reset/run_reset.sh rtl build/reset/rtl
+	rm -rf $(RESET_BAD)
+	mkdir -p $(RESET_BAD)
+	cp -r rtl $(RESET_BAD)/sync
+	cp tests/cases/reset_sync_bad.v $(RESET_BAD)/sync/paq_reset_sync.v
+	cp -r rtl $(RESET_BAD)/host
+	patch -s -p1 -d $(RESET_BAD)/host < tests/cases/host_wait_bad.patch
+	@status=0; \
+	for fault in sync host; do \
+	  tests/reset/run_reset.sh $(RESET_BAD)/$$fault $(RESET_BAD)/$$fault-work > $(RESET_BAD)/$$fault.log 2>&1; \
+	  code=$$?; \
+	  grep -E 'off its reset level|samples off|^reset: ' $(RESET_BAD)/$$fault.log; \
+	  if [ $$code -eq 1 ]; then echo "test-reset: the $$fault fault was rejected"; \
+	  else echo "test-reset: the $$fault fault gave exit $$code, not 1"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Goals are left to the whole run: the locked outline goals need layout
 # figures, which this run does not measure, and a goal without its figure
@@ -343,5 +368,6 @@ signoff:
 test:
 	$(MAKE) test-model
 	$(MAKE) test-equiv
+	$(MAKE) test-reset
 	$(MAKE) test-checks
 	$(MAKE) -j2 test-bench test-flow

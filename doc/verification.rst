@@ -419,13 +419,11 @@ else                         for the host                                    fra
 ==================
 
 The reset simulation ``tests/reset/run_reset.sh`` checks with four-state
-values in Icarus Verilog that reset alone brings every control output of
-``paq`` to a known level. It compiles the files of ``design.json`` with the
-macro models of ``rtl/macros`` and ``PAQ_LANES`` = 4, and every register
-starts at X. The bench ``tests/reset/paq_reset_tb.sv`` runs both clocks at
-their functional periods, holds the inputs at the levels below, holds
-``rst_n`` low for 64 ``clk`` cycles and ``HRESETn`` low for 32 ``HCLK``
-cycles, and releases them.
+values in Icarus Verilog that each reset at its minimum length brings the
+control outputs of its domain to their reset levels. It compiles the files of
+``design.json`` with the macro models of ``rtl/macros`` and ``PAQ_LANES`` = 4.
+The bench ``tests/reset/paq_reset_tb.sv`` runs both clocks at their
+functional periods and holds the inputs at the levels below.
 
 ============================================  =========
 Inputs                                        Level
@@ -439,36 +437,63 @@ Inputs                                        Level
 ``test_mode``, ``scan_en``, ``scan_in``       0
 ============================================  =========
 
-The outputs are sampled at every falling edge of their clock from the
-release of their reset until 400 ``clk`` cycles after both are released.
+A reset is held low for exactly the minimum of the specification (section
+7.2), 32 rising edges of ``clk`` for ``rst_n`` and 16 rising edges of
+``HCLK`` for ``HRESETn``, and is released at the next falling edge. The
+script runs the bench three times, each run starting with every register at
+X. The order ``both`` asserts the two resets together at time 0. The orders
+``core_first`` and ``host_first`` assert one reset at time 0 while the other
+is held high, so that its domain stays unknown, and assert the other 200
+``clk`` cycles after the first is released.
+
+The outputs are sampled at every falling edge of their clock, from the edge
+at which their own reset is released until 400 ``clk`` cycles after the last
+release.
 
 ===========================================  ==================================================
 Outputs                                      Rule
 ===========================================  ==================================================
-``s_src_tready``, ``s_rec0_tready``,         never X or Z from the release of ``rst_n``
+``s_src_tready``, ``s_rec0_tready``,         0 from the release of ``rst_n``
 ``s_rec1_tready``, ``m_ofs_tvalid``,
 ``m_ofs_tlast``, ``scan_out``
-``HREADYOUT``, ``HRESP``, ``irq``            never X or Z from the release of ``HRESETn``
+``HREADYOUT``                                1 from the release of ``HRESETn``
+``HRESP``, ``irq``                           0 from the release of ``HRESETn``
 ``m_ofs_tdata``, ``m_ofs_tuser``             not checked, because a beat is defined only while
                                              ``m_ofs_tvalid`` is high
 ``HRDATA``                                   not checked, because it is read only in the data
                                              phase of a read
 ===========================================  ==================================================
 
-The script exits with 0 on a pass and 1 when an output is unknown. It exits
-with 2 when a tool or file is missing, the compile fails, the simulation
-stops on an error or a time-out of 600 s, or no verdict is printed. An
-optional first argument names another RTL folder with the same file names
-and a ``macros`` folder, and a second one the work folder (default
-``build/reset``).
+An X or Z fails a sample as a wrong level does. The script exits with 0 when
+every order passes and with 1 when any sample fails. It exits with 2 when a
+tool or file is missing, the compile fails, a run stops on an error or a
+time-out of 600 s, or a run prints no verdict. An optional first argument
+names another RTL folder with the same file names and a ``macros`` folder,
+and a second one the work folder (default ``build/reset``).
 
-The check passed on the RTL, with every checked output known and at its idle
-level (every ``tready`` low, ``HREADYOUT`` high, ``HRESP`` and ``irq`` low).
-``m_ofs_tdata`` stayed X, while ``m_ofs_tuser`` and ``HRDATA`` were 0. It
-failed as it must on a copy of the RTL whose offset packer had the reset of
-its valid flags removed: ``m_ofs_tvalid`` and ``m_ofs_tlast`` were X from the
-release of ``rst_n`` on, 417 samples were unknown and the script exited
-with 1.
+The check passes on the RTL in all three orders. ``m_ofs_tdata`` stays X,
+while ``m_ofs_tuser`` and ``HRDATA`` are 0. In the ``core_first`` order the
+host's commit request is X until ``HRESETn`` and reaches the core's commit
+check pipeline, but the committed settings stay invalid only because a
+Verilog ``if`` on X takes its ``else`` branch. A host that is never reset
+could therefore start a commit of unknown settings in silicon.
+
+``make test-reset`` runs the check on the RTL and on two copies that it must
+reject with exit 1. Both were rejected in all three orders.
+
+=====================================  ==============================================  ==========================
+Copy                                   Fault                                           First failing sample
+=====================================  ==============================================  ==========================
+``tests/cases/reset_sync_bad.v``       30 distribution stages after the synchronizer   every ``tready``,
+                                       instead of 3, 32 in all                         ``m_ofs_tvalid`` and
+                                                                                       ``m_ofs_tlast`` X at the
+                                                                                       release of ``rst_n``
+``tests/cases/host_wait_bad.patch``    no reset on ``wait_q`` in ``paq_host.v``        ``HREADYOUT`` X at the
+                                                                                       release of ``HRESETn``
+=====================================  ==============================================  ==========================
+
+The first copy passes the earlier form of the check, which held ``rst_n``
+for 64 cycles, because its reset reaches the core after 33 cycles.
 
 8 Contrast denominator proof
 ============================
