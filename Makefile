@@ -212,19 +212,38 @@ ir-drop: flow-home
 	  IR_ODB=$(abspath $(IR_ODB)) IR_DIR=$(abspath $(IR_DIR)) IR_ACTIVITY=$(IR_ACTIVITY) IR_POWER_TSV=$(if $(IR_POWER_TSV),$(abspath $(IR_POWER_TSV))) \
 	  RUN_LOG_NAME_STEM=ir_drop
 
-.PHONY: feedthrough-timing
+.PHONY: feedthrough-timing test-feedthrough
 
-# Timing with the top's wires on the reserved M7 tracks, one session a corner
-FEED_ODB ?= $(FLOW_RESULTS)/6_final.odb
+# Timing with the top's wires on the reserved M7 tracks, one session a
+# corner. A corner fails on a negative setup or hold slack with the wires.
+FEED_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+FEED_SDC  ?=
+FEED_NAME ?= feedthrough_timing
 
 feedthrough-timing: flow-home
 	@test -f $(FEED_ODB) || { echo "feedthrough-timing: no $(FEED_ODB)"; exit 1; }
+	status=0; \
 	for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/feedthrough_timing.tcl \
-	    CORNERS=$$corner FEED_ODB=$(abspath $(FEED_ODB)) \
-	    RUN_LOG_NAME_STEM=feedthrough_timing_$$corner || exit 1; \
-	done
-	cat $(FLOW_REPORTS)/feedthrough_timing_slow.rpt $(FLOW_REPORTS)/feedthrough_timing_fast.rpt
+	    CORNERS=$$corner FEED_ODB=$(abspath $(FEED_ODB)) FEED_SDC=$(FEED_SDC) FEED_NAME=$(FEED_NAME) \
+	    RUN_LOG_NAME_STEM=$(FEED_NAME)_$$corner || status=1; \
+	  cat $(FLOW_REPORTS)/$(FEED_NAME)_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# The feedthrough check on the final layout against a clk period of 900 ps,
+# which must fail at the slow corner
+FEED_BAD := build/feedthrough-bad
+
+test-feedthrough: flow-home
+	mkdir -p $(FEED_BAD)
+	sed 's/-period 1000 /-period 900 /' constraints/func.sdc > $(FEED_BAD)/func.sdc
+	grep -q -- '-period 900 ' $(FEED_BAD)/func.sdc
+	@if $(MAKE) --no-print-directory feedthrough-timing FEED_SDC=$(abspath $(FEED_BAD))/func.sdc \
+	      FEED_NAME=feedthrough_bad > $(FEED_BAD)/run.log 2>&1; then \
+	  echo "test-feedthrough: the 900 ps clock passed"; exit 1; \
+	else grep -h 'FLW-0965\|feedthrough: PASS' $(FEED_BAD)/run.log; \
+	  grep -q 'FLW-0965' $(FEED_BAD)/run.log && echo "test-feedthrough: the 900 ps clock was rejected"; fi
 
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
@@ -332,7 +351,7 @@ MAX_UTIL    := 58
 .PHONY: checks check-layers check-vt check-outline check-scan check-reset signoff
 
 checks:
-	$(MAKE) -k check-layers check-vt check-outline check-scan check-reset
+	$(MAKE) -k check-layers check-vt check-outline check-scan check-reset feedthrough-timing
 
 check-layers:
 	$(PYTHON_EXE) flow/checks/layer_check.py --def $(FLOW_RESULTS)/6_final.def \

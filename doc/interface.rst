@@ -59,17 +59,19 @@ domain and take effect in the core through a commit.
 Offset   Name         Type  Fields
 =======  ===========  ====  ========================================================
 0x000    ID           RO    [31:0] 0x50415101
-0x004    CTRL         RW    [0] irq_enable
+0x004    CTRL         RW    [0] irq_enable (reset 0)
 0x008    COMMIT       RW    write [0]=1: commit the staged settings. Read: [0] commit
                             in flight, [1] a second commit held
 0x00C    HOST_STATUS  RO    [0] core in reset, [1] frame-done pending
 0x010    IRQ          W1C   [0] frame-done pending (write 1 to clear), [7:4] number of
-                            the last frame done (RO)
+                            the last frame done (RO, reset 0)
 0x014    CORE_STATUS  RO    read through the crossing, ERROR while the core is in
                             reset: [0] settings valid, [1] framing error since the last
-                            read (cleared by the read), [2] map owned by a frame,
-                            [3] solver busy, [7:4] last frame answered,
-                            [8] a frame has been answered since reset
+                            read (cleared by the read), [2] map held by the solver
+                            (from the start of a frame's solve until its last offset
+                            beat is accepted), [3] solver busy, [7:4] last frame
+                            whose last offset beat was accepted, [8] such a frame
+                            since reset
 0x020    GEOM         RW    [6:0] cols (reset 60), [26:16] lines (reset 540)
 0x024    THRESH       RW    [14:0] insensitivity threshold, Q2.14 (reset 0x0010)
 0x028    CLAMP        RW    [7:0] ofs_min, signed (reset -6), [15:8] ofs_max, signed
@@ -84,10 +86,15 @@ Offset   Name         Type  Fields
                             whatever i is
 =======  ===========  ====  ========================================================
 
-Writes to RO registers are ignored with an OKAY response.
+Writes to RO registers are ignored with an OKAY response. A read of
+CORE_STATUS or SUM_LO holds ``HREADYOUT`` low until the core answers through
+the crossing. Every other register answers without wait states.
 
 ``irq`` is ``IRQ[0] and CTRL[0]``. A frame-done event sets ``IRQ[0]`` and
-records the frame number.
+records the frame number. ``IRQ[0]`` is set within 16 ``HCLK`` cycles of a
+frame's last offset beat, plus 16 for each event queued ahead of it. Events
+that come faster than the crossing are counted, up to 31, and delivered one
+at a time, each recording the newest frame done.
 
 3 Requests that meet
 ====================
@@ -109,8 +116,9 @@ commit against a start of frame            a frame takes the settings committed 
                                            first beat is joined. A commit that completes
                                            later applies from the next frame
 second commit while one is in flight       held and started when the first completes
-AHB access while the core is in reset      registers read and write normally. CORE_STATUS
-                                           and SUM_LO end with ERROR, and a commit waits
+AHB access while the core is in reset      registers read and write normally. Reads of
+                                           CORE_STATUS and SUM_LO end with ERROR, and a
+                                           commit waits
 AHB access while ``HRESETn`` is low        none is accepted. The first address phase after
                                            its release is accepted
 framing error                              the broken frame is answered by an error frame,

@@ -410,8 +410,9 @@ The next frame's first record write waits until then, so a stalled output never
 sees its records overwritten and the solver never starts a frame while it still
 holds beats of the one before. The wait is enforced at the join: the first beat
 of the line that completes the first block row of a frame (line
-``min(15, lines - 1)``) is accepted only when the map is free and no earlier
-frame still has records in flight. Every ``tready`` is low while the join
+``min(15, lines - 1)``) is joined only when the map is free (each skid buffer
+can already hold it and the beat after it) and no earlier frame still has
+records in flight. Every ``tready`` is low while the join
 waits. Later block rows never wait.
 
 At 960x540 and eight lanes the next frame's first block row completes about
@@ -443,7 +444,10 @@ tuser[12:5]  the stream's QP on the first beat of a frame (QP_base on
 ===========  ============================================================
 
 Every ``tready`` comes from a flip-flop. It is low while the core is in reset,
-while the core has no valid settings, and while the join waits for the map.
+while the core has no valid settings (also in mid-frame, and the frame then
+resumes with its own context after the next legal commit), while the join
+waits for the map, and while the frame queue, which holds up to 16 frames
+waiting for the solver, is full.
 A skid buffer accepts a beat when it has a free entry.
 
 5.2 Frame context
@@ -476,14 +480,17 @@ Between frames the join waits for a start-of-frame beat at the head of every
 stream. A head beat that is not a start of frame is discarded (and sets the
 sticky bit). When all three heads are starts of frame, their frame numbers are
 compared. Frame number ``x`` is ahead of ``y`` when ``(x - y) mod 16`` is 1 to
-7. Each stream whose number some other stream is ahead of discards its
+7. The rule assumes that the streams are fewer than eight frames apart. Heads
+exactly eight apart are not allowed, and the outcome is then free. Each stream whose number some other stream is ahead of discards its
 start-of-frame beat and the rest of that frame, and the others keep theirs.
 This repeats until the three numbers are equal, and the frame then starts. A
 mismatch sets the sticky bit.
 
 When a frame starts, every frame number between the last frame answered and
 the new one is answered first by one error frame, in order, with the geometry
-of the settings in force. After a core reset no frame has been answered, and
+of the settings in force. The numbers between are counted upward modulo 16
+from the last frame answered, so a frame three behind it follows twelve error
+frames, and a frame with the same number none. After a core reset no frame has been answered, and
 no error frame is sent for the first frame that starts.
 
 5.4 Offset stream
@@ -587,11 +594,14 @@ frame done          core->host  frame number
 reset state         both        each domain's reset, synchronized
 ==================  ==========  ===============================================
 
-A commit copies the staged settings into the crossing registers and raises
-the request. The core takes the settings, checks them (section 2), sets or
+A commit copies the staged settings into the crossing registers when it
+starts and raises the request. It starts at once, or, for a commit that is
+held or written during a core reset, when the one before completes or the
+core leaves reset. The core takes the settings, checks them (section 2), sets or
 clears its settings-valid bit, and acknowledges. A commit written while one is
-in flight is held and starts when the first completes. A summary or status read
-holds ``HREADYOUT`` low until the core answers.
+in flight is held and starts when the first completes. A commit cut by a host
+reset reaches the core whole or not at all. A summary or status read holds
+``HREADYOUT`` low until the core answers.
 
 8 Modes and test
 ================

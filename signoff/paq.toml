@@ -8,7 +8,7 @@ patience = 4
 
 # The flow's work folder and final stage; a trial is judged with -D work=FOLDER
 # or -D final=STAGE. The design description is design.json; the bench at
-# eight lanes is tried with -D design=designs/paq8.json (section 12 of the
+# eight lanes is tried with -D design=designs/paq8.json (section 10 of the
 # specification), with --only design,bench, since no other figure of this
 # level holds at eight lanes.
 [vars]

@@ -26,8 +26,9 @@ if { ![env_var_exists_and_non_empty RCX_RULES] } {
 }
 
 set odb_file [file normalize [env_or FEED_ODB $::env(RESULTS_DIR)/6_final.odb]]
-set sdc_file [file normalize [file dirname $::env(SDC_FILE)]/func.sdc]
-puts "feedthrough: corner $corner_name, $odb_file"
+set sdc_file [file normalize [env_or FEED_SDC [file dirname $::env(SDC_FILE)]/func.sdc]]
+set name     [env_or FEED_NAME feedthrough_timing]
+puts "feedthrough: corner $corner_name, $odb_file, $sdc_file"
 
 # ----------------------------------------------------------------------------
 # Libraries and database
@@ -144,7 +145,7 @@ foreach case {base feed} {
 
   # Extraction through SPEF
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef_file $::env(OBJECTS_DIR)/feedthrough_${corner_name}_$case.spef
+  set spef_file $::env(OBJECTS_DIR)/${name}_${corner_name}_$case.spef
   write_spef $spef_file
   read_spef $spef_file
 
@@ -204,7 +205,17 @@ lappend lines [format $row change {*}$change]
 lappend lines "Slack in $time_unit. The capacitance columns add ground and coupling capacitance over the nets next to a reserved track and over all signal nets."
 
 # Report file and log
-set channel [open $::env(REPORTS_DIR)/feedthrough_timing_$corner_name.rpt w]
+set channel [open $::env(REPORTS_DIR)/${name}_$corner_name.rpt w]
 puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+lassign [dict get $results feed] setup_wns setup_tns hold_wns hold_tns
+if { $setup_wns < 0 || $hold_wns < 0 } {
+  utl::error FLW 965 "feedthrough: negative slack with the wires at corner $corner_name (setup $setup_wns, hold $hold_wns $time_unit)"
+}
+puts "feedthrough: PASS at corner $corner_name (setup $setup_wns, hold $hold_wns $time_unit with the wires)"

@@ -178,12 +178,14 @@ only pytest and, where the Python in use lacks it, the klayout module.
 | `make unit-sizes` | cells, flip-flops and area of each unit in the synthesized netlist (specification section 1.1) |
 | `signoff run signoff/paq.toml --only design,bench -D design=designs/paq8.json --out build/signoff/paq8-bench` | the bench at eight lanes on the RTL of the derivative `paq8`, a trial outside CI |
 | `make compare-models` | the worst clock-to-output, input setup and input hold of the timing models with the feedthrough wires against the set without them (a report) |
-| `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist and the four-state reset simulation |
-| `make feedthrough-timing` | setup and hold with a wire on every reserved M7 track, against the same layout without them |
+| `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist, the four-state reset simulation and the feedthrough timing |
+| `make feedthrough-timing` | setup and hold with a wire on every reserved M7 track, against the same layout without them, one session a corner; fails on a negative setup or hold slack with the wires at either corner (part of `make checks`) |
+| `make test-feedthrough` | the feedthrough timing on the final layout with a 900 ps `clk`, which must fail at the slow corner (needs the final database, so CI does not run it) |
 | `make check-floorplan` | floorplan, pin, layer, keep-out and M7 reservation targets on the placed database |
 | `make timing-summary STAGE=3_place` | failing endpoints by unit at a stage |
 | `make image` | the layout picture of the final database |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/expected.hex` from `tests/cases/frames.lst` |
 
 `build/` holds every result and is not committed. The thread count of the
-flow is pinned by `THREADS` (8), so runs repeat exactly.
+flow is pinned by `THREADS`, 8 by default, so runs repeat exactly at a given
+count. Every release was built with `THREADS=12`.
