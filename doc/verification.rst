@@ -162,15 +162,20 @@ Run (plusargs)               Frames      Covers                                 
                                          inside frames of 16 beats that fill the output
                                          buffer, then ``m_ofs_tready`` high every second
                                          cycle
-``+test=framing``            30 to 35    ``tlast`` inside a line, ``tlast`` missing at a    R2, R5
-                                         line end and at the frame end, a start of frame
+``+test=framing``            30 to 35,   ``tlast`` inside a line, ``tlast`` missing at a    R2, R5
+                             39 to 41    line end and at the frame end, a start of frame
                                          before the line count, QP_b equal to and below
                                          QP_a, stray beats between frames; error frames,
                                          sticky bit cleared by its read, realignment; a
                                          start of frame on every beat for 80 frames, whose
                                          error frames finish faster than their frame-done
                                          events cross to the host, then IRQ with the last
-                                         frame's number and no event after its clear
+                                         frame's number and no event after its clear;
+                                         ``tlast`` on the first beat of a 4x4 frame on
+                                         rec0, and its start of frame moved to the last
+                                         beat of line 0 on rec1, each between intact
+                                         frames sent back to back, answered by one error
+                                         frame within 2,000 cycles
 ``+test=registers``          13, 14      reset values, read and write of every register,    R4
                                          unused bits, writes to read-only registers, ERROR
                                          for sizes other than word and for unmapped

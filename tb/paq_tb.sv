@@ -87,6 +87,7 @@ module paq_tb;
     int number;
     int qp;
     bit drop_sof;
+    int stray_sof;
     int early_tlast;
     int missing_tlast;
     int junk;
@@ -559,9 +560,9 @@ module paq_tb;
         last = (b % line_beats) == line_beats - 1;
         if (b == item.early_tlast) last = 1'b1;
         if (b == item.missing_tlast) last = 1'b0;
-        user[0]    = b == 0 && !item.drop_sof;
+        user[0]    = (b == 0 && !item.drop_sof) || b == item.stray_sof;
         user[4:1]  = 4'(item.number);
-        user[12:5] = b == 0 ? 8'(item.qp) : 8'(random_word());
+        user[12:5] = (b == 0 || b == item.stray_sof) ? 8'(item.qp) : 8'(random_word());
 
         offer(s, data, last, user, item.tag, taken);
         if (!taken) break;
@@ -582,6 +583,7 @@ module paq_tb;
     item.number        = number & 15;
     item.qp            = stream_index == 0 ? f.qp_base : stream_index == 1 ? f.qp_a : f.qp_b;
     item.drop_sof      = 1'b0;
+    item.stray_sof     = -1;
     item.early_tlast   = -1;
     item.missing_tlast = -1;
     item.junk          = 0;
@@ -636,6 +638,7 @@ module paq_tb;
   // ==========================================================================
 
   expect_t     queue [$];
+  string       kind_names [2] = '{"offset", "error"};
   logic [63:0] ring [16];
   int          ready_mode    = 0;
   int          ready_percent = 100;
@@ -673,6 +676,11 @@ module paq_tb;
     data  = entry.error ? 64'h0 : expected[entry.id * FRAME_WORDS + out_beat];
     user  = {4'(entry.number), entry.error, out_beat == 0};
     last  = out_beat == beats - 1;
+
+    if (out_beat == 0 && answered != 0 && m_ofs_tuser[5:2] == 4'(last_answered) && entry.number != last_answered)
+      fail($sformatf("frame %0d answered again by an %s frame (tuser %b), expected %s frame %0d (list id %0d) next",
+                     last_answered, kind_names[m_ofs_tuser[1]], m_ofs_tuser, kind_names[entry.error],
+                     entry.number, entry.id));
 
     if (m_ofs_tdata !== data || m_ofs_tuser !== user || m_ofs_tlast !== last)
       fail($sformatf("%s frame %0d (list id %0d), beat %0d of %0d:\n    got      tdata %h tuser %b tlast %b\n    expected tdata %h tuser %b tlast %b",
@@ -1795,6 +1803,46 @@ module paq_tb;
     reg_expect(ADDR_IRQ, 32'h0, 32'h1);
     check_ring();
     expect_idle_status();
+
+    // frames broken on their first beat
+    break_first_beat(39, 40, 1, 1'b0);
+    break_first_beat(40, 41, 2, 1'b1);
+    check_ring();
+    expect_idle_status();
+  endtask
+
+  string stream_names [3] = '{"s_src", "s_rec0", "s_rec1"};
+  string break_names [2]  = '{"tlast on the first beat", "start of frame moved to the end of line 0"};
+
+  // intact, broken and intact frames sent back to back
+  task automatic break_first_beat(int lead_id, int follow_id, int stream_index, bit moved_sof);
+    int           tag;
+    stream_item_t item;
+    frame_t       broken;
+
+    run_frame(lead_id, tag);
+    broken = frames[lead_id];
+    broken.seed = 111 + stream_index;
+    step_label = $sformatf("%s on %s in frame %0d, between list ids %0d and %0d", break_names[moved_sof],
+                           stream_names[stream_index], next_number & 15, lead_id, follow_id);
+    for (int s = 0; s < 3; s++) begin
+      item = make_item(broken, next_number, s, -1);
+      // The moved start of frame is the last beat of line 0, so it carries
+      // tlast. It carries the QP too, so the frame breaks on tlast alone.
+      if (s == stream_index && moved_sof) begin
+        item.drop_sof  = 1'b1;
+        item.stray_sof = 2 * broken.cols - 1;
+      end else if (s == stream_index) begin
+        item.early_tlast = 0;
+      end
+      push_item(s, item);
+    end
+    expect_error(next_number);
+    next_number++;
+    run_frame(follow_id, tag);
+    wait_answered(2000);
+    expect_sticky(1'b1, "after a frame broken on its first beat");
+    step_label = "";
   endtask
 
   // register map, responses and interrupt
