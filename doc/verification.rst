@@ -123,7 +123,10 @@ Run (plusargs)               Frames      Covers                                 
 ===========================  ==========  =================================================  =========
 ``+test=workload``           0, 1        two back-to-back 960x540 frames with all sources   R6, D2
                                          valid and ``m_ofs_tready`` high, the partial last
-                                         block row (540 lines), the five figures
+                                         block row (540 lines), the five figures; fails
+                                         when a frame with a free map (both at four
+                                         lanes, the first at eight) takes more than
+                                         64,800 * 8 / ``LANES`` cycles of ingest
 ``+test=context``            2 to 5, 3   back-to-back frames whose QPs, clamps, threshold,  R1
                                          target range, mask and geometry all differ, a
                                          commit during each solve, a second commit held
@@ -252,8 +255,8 @@ must raise IRQ with its number, and ``irq`` must follow ``CTRL.irq_enable``.
 =========
 
 The workload and largest runs print the figures below. They are measured in
-``clk`` cycles at the ports and are not checked by the bench, because the
-limits on them are goals of the sign-off.
+``clk`` cycles at the ports. The limits on them are goals of the sign-off,
+and the bench checks only the ingest limit of the workload run (section 2).
 
 ====================  ========================================================================
 Figure                Measurement

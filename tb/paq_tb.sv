@@ -1130,10 +1130,11 @@ module paq_tb;
   // Tests
   // ==========================================================================
 
-  // two sustained 960x540 frames, figures for the goals
+  // two sustained 960x540 frames, ingest limit, figures for the goals
   task automatic test_workload();
-    int first;
-    int second;
+    int     first;
+    int     second;
+    longint limit;
 
     watchdog = 400000;
     power_on();
@@ -1151,7 +1152,23 @@ module paq_tb;
     $display("FIGURE lanes %0d", `PAQ_LANES);
     $display("FIGURE frame_cycles %0d", tag_last[second] - tag_first[second] + 1);
     $display("FIGURE sustained_cycles %0d", tag_last[second] - tag_last[first]);
+
+    // ingest limit, one pixel per lane per cycle
+    limit = 2 * frames[0].cols * frames[0].lines * 8 / `PAQ_LANES;
+    check_ingest("first", first, limit);
+
+    // At eight lanes the second frame is held at its first block row until
+    // the first frame's solve ends, so only four lanes judge it.
+    if (`PAQ_LANES == 4) check_ingest("second", second, limit);
   endtask
+
+  function automatic void check_ingest(string which, int tag, longint limit);
+    longint cycles;
+    cycles = tag_last[tag] - tag_first[tag] + 1;
+    if (cycles > limit)
+      fail($sformatf("ingest of the %s frame took %0d cycles at %0d lanes, limit %0d with all sources valid and the map free",
+                     which, cycles, `PAQ_LANES, limit));
+  endfunction
 
   // one 1024x512 frame of 2,048 blocks, solve figure
   task automatic test_largest();
