@@ -140,7 +140,12 @@ Run (plusargs)               Frames      Covers                                 
                                          frames back to back, each followed at once by two
                                          skipped numbers, so that every frame number is
                                          once an intact frame queued next to error frames
-``+test=resets +seed=N``     13, 14, 15  each reset alone and both together at the minimum  R3, R4
+``+test=resets +seed=N``     13, 14, 15  a power-up from the start state with ``rst_n``     R3, R4
+                                         held for its minimum and then ``HRESETn`` for
+                                         its own (odd seeds), or the reverse (even
+                                         seeds), where the other runs hold both from
+                                         time zero, each for its minimum; each reset
+                                         alone and both together at the minimum
                                          length, at 16 delays of one ``clk`` cycle into
                                          each of the commit, status read, summary read and
                                          frame done crossings (40 cycles apart into a
@@ -149,7 +154,7 @@ Run (plusargs)               Frames      Covers                                 
                                          after ``HRESETn``; a beat offered in the first
                                          cycle after ``rst_n``; ERROR for CORE_STATUS and
                                          SUM_LO in reset; a commit held over a core reset;
-                                         settings cleared by a cor reset and kept over a
+                                         settings cleared by a core reset and kept over a
                                          host reset
 ``+test=sensitivity``        16 to 19,   flat frames, identical trials, coarser trial       R5
                              36, 37      scoring better, threshold 0, masking bias; dark

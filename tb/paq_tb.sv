@@ -60,6 +60,11 @@ module paq_tb;
   localparam int    RESET_HOST = 1;
   localparam int    RESET_BOTH = 2;
 
+  // orders of the power-up resets
+  localparam int    POWER_BOTH       = 0;
+  localparam int    POWER_CORE_FIRST = 1;
+  localparam int    POWER_HOST_FIRST = 2;
+
   // ==========================================================================
   // Types
   // ==========================================================================
@@ -134,6 +139,7 @@ module paq_tb;
   bit          settings_known = 1'b0;
   int          next_number    = 0;
   int          tag_count      = 0;
+  int          power_order    = POWER_BOTH;
 
   // ==========================================================================
   // Clocks and resets
@@ -1106,17 +1112,33 @@ module paq_tb;
     endcase
   endtask
 
+  // Each reset is held for exactly its minimum. In the two orders the domain
+  // reset second runs from its start state until its reset, so the checks
+  // start with that reset.
   task automatic power_on();
-    rst_n   = 1'b0;
-    HRESETn = 1'b0;
-    repeat (2 * CORE_RESET_CYCLES) @(negedge clk);
-    checking = 1'b1;
-    repeat (HOST_RESET_CYCLES) @(negedge HCLK);
-    core_reset_begin();
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge HCLK);
-    HRESETn = 1'b1;
+    case (power_order)
+      POWER_CORE_FIRST: begin
+        HRESETn = 1'b1;
+        core_reset(CORE_RESET_CYCLES);
+        @(negedge HCLK);
+        checking = 1'b1;
+        host_reset(HOST_RESET_CYCLES);
+      end
+      POWER_HOST_FIRST: begin
+        rst_n = 1'b1;
+        host_reset(HOST_RESET_CYCLES);
+        @(negedge clk);
+        checking = 1'b1;
+        core_reset(CORE_RESET_CYCLES);
+      end
+      default: begin
+        checking = 1'b1;
+        fork
+          core_reset(CORE_RESET_CYCLES);
+          host_reset(HOST_RESET_CYCLES);
+        join
+      end
+    endcase
     wait_core_running();
   endtask
 
@@ -1479,6 +1501,8 @@ module paq_tb;
     ahb_t        result;
 
     watchdog = 400000;
+    power_order = seed % 2 ? POWER_CORE_FIRST : POWER_HOST_FIRST;
+    $display("power-up with %s reset first", power_order == POWER_CORE_FIRST ? "the core" : "the host");
     power_on();
     reg_write(ADDR_CTRL, 32'h1);
     run_frame(13, tag);
