@@ -242,8 +242,8 @@ test-feedthrough: flow-home
 	@if $(MAKE) --no-print-directory feedthrough-timing FEED_SDC=$(abspath $(FEED_BAD))/func.sdc \
 	      FEED_NAME=feedthrough_bad > $(FEED_BAD)/run.log 2>&1; then \
 	  echo "test-feedthrough: the 900 ps clock passed"; exit 1; \
-	else grep -h 'FLW-0965\|feedthrough: PASS' $(FEED_BAD)/run.log; \
-	  grep -q 'FLW-0965' $(FEED_BAD)/run.log && echo "test-feedthrough: the 900 ps clock was rejected"; fi
+	else grep -h 'FLW-0967\|feedthrough: PASS' $(FEED_BAD)/run.log; \
+	  grep -q 'FLW-0967' $(FEED_BAD)/run.log && echo "test-feedthrough: the 900 ps clock was rejected"; fi
 
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 

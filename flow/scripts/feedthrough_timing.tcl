@@ -216,6 +216,6 @@ puts [join $lines "\n"]
 
 lassign [dict get $results feed] setup_wns setup_tns hold_wns hold_tns
 if { $setup_wns < 0 || $hold_wns < 0 } {
-  utl::error FLW 965 "feedthrough: negative slack with the wires at corner $corner_name (setup $setup_wns, hold $hold_wns $time_unit)"
+  utl::error FLW 967 "feedthrough: negative slack with the wires at corner $corner_name (setup $setup_wns, hold $hold_wns $time_unit)"
 }
 puts "feedthrough: PASS at corner $corner_name (setup $setup_wns, hold $hold_wns $time_unit with the wires)"
