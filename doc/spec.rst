@@ -50,11 +50,9 @@ cycle. With four lanes a beat is consumed every second cycle. Release 1.0
 (level ``paq``, ``design.json``) has four lanes. The derivative ``paq8`` is
 the same RTL with ``PAQ_LANES`` = 8 (``designs/paq8.json``).
 
-The sizes of the units of release 1.0 are given below. They were counted by
-``make unit-sizes`` (``flow/scripts/unit_sizes.py``) from the synthesized
-netlist of run r13, which is run r12's netlist with only the checkout path
-in its source attributes changed. It has 87,493 standard cells and the
-twelve macros. Cells with a hierarchical instance name (flip-flops, clock
+The sizes of the units are given below. They were counted by ``make
+unit-sizes`` (``flow/scripts/unit_sizes.py``) from the synthesized netlist
+of run r17, which has 87,337 standard cells and the twelve macros. Cells with a hierarchical instance name (flip-flops, clock
 gates and macros) are assigned to a unit by its prefix (``u_solver``,
 ``u_map`` and so on). The other cells have generated names, so each is
 assigned by the prefix of the net that it drives, else by the unit of most
@@ -63,7 +61,7 @@ those of the SS Liberty views and macro areas those of the LEF. The plan's
 estimates (Hasselt-PAQ implementation plan, section 2) were made for eight
 lanes.
 
-.. list-table:: Size by unit at LANES = 4, release 1.0 (run r13's synthesis)
+.. list-table:: Size by unit at LANES = 4 (run r17's synthesis)
    :header-rows: 1
    :widths: 14 20 10 10 12 20 14
 
@@ -76,58 +74,58 @@ lanes.
      - Plan, cells
    * - ingest
      - ``u_ingest``
-     - 4,362
-     - 964
-     - 595.1 um2
+     - 4,499
+     - 1,003
+     - 607.8 um2
      -
      - 1,500
    * - frame queue
      - ``u_frame_queue``
-     - 4,813
+     - 5,068
      - 1,351
-     - 714.1 um2
+     - 714.3 um2
      -
      -
    * - moment
      - ``u_moment``
-     - 10,823
+     - 10,814
      - 1,527
-     - 1,426.0 um2
+     - 1,425.2 um2
      - 936.3 um2 (four fakeregfile_64x64)
      - 12,000
    * - similarity
      - ``u_similarity``
-     - 28,494
+     - 28,539
      - 6,116
-     - 4,072.8 um2
+     - 4,076.9 um2
      -
      - 15,000
    * - map
      - ``u_map``
-     - 174
+     - 175
      - 0
-     - 16.4 um2
+     - 16.5 um2
      - 5,617.9 um2 (eight fakeram_256x64)
      - 1,500
    * - solver
      - ``u_solver``
-     - 33,827
+     - 33,239
      - 2,308
-     - 4,118.2 um2
+     - 4,082.1 um2
      -
      - 11,500
    * - summary
      - ``u_summary``
-     - 970
+     - 976
      - 848
-     - 260.1 um2
+     - 260.4 um2
      -
      - 2,500
    * - host
      - ``u_host``, ``u_host_core``
-     - 4,021
+     - 4,018
      - 500
-     - 466.1 um2
+     - 465.5 um2
      -
      - 2,000
    * - reset and top level
@@ -139,9 +137,9 @@ lanes.
      -
    * - total
      -
-     - 87,493
-     - 13,619
-     - 11,670.5 um2
+     - 87,337
+     - 13,658
+     - 11,650.3 um2
      - 6,554.2 um2
      - 46,000
 
@@ -152,19 +150,19 @@ domain. On the frozen RTL's netlist, counting the unnamed cells by the cells
 that feed them instead moved up to about 2,300 cells between units.
 
 The plan put the block at about 50,000 instances (46,000 cells by unit before
-the clock tree and repair). Release 1.0 has 87,493 standard cells at four
-lanes, so the estimate was low by about 37,500 cells and the block is 1.75
+the clock tree and repair). The block has 87,337 standard cells at four
+lanes, so the estimate was low by about 37,300 cells and the block is 1.75
 times its planned size. Run r01 counted 94,816 cells at eight lanes. The
-excess lies in the four units below, 45,500 cells over their estimates.
+excess lies in the four units below, 45,400 cells over their estimates.
 
-* solver: 33,827 cells against 11,500. Each of the eight lanes has its own
+* solver: 33,239 cells against 11,500. Each of the eight lanes has its own
   24 x 17 slope multiplier (section 3.6).
-* similarity: 28,494 cells against 15,000. The three pipelined dividers of
+* similarity: 28,539 cells against 15,000. The three pipelined dividers of
   sections 3.2 and 3.4 took 16,973 of the unit's cells and 4,608 of its
   flip-flops in run r08's count.
-* ingest: 9,175 cells with the frame queue against 1,500. The frame queue
-  alone takes 4,813 cells, 1,351 of them flip-flops.
-* host: 4,021 cells against 2,000.
+* ingest: 9,567 cells with the frame queue against 1,500. The frame queue
+  alone takes 5,068 cells, 1,351 of them flip-flops.
+* host: 4,018 cells against 2,000.
 
 The moment unit (at half the planned lanes), the map and the summary ring came
 in 4,000 cells under theirs. The count is within the size check, which allows
@@ -357,13 +355,15 @@ block.
 
 Ingest of a 960x540 frame takes ``2 * 60 * 540 = 64,800`` beats, one beat a
 cycle at eight lanes and one every second cycle at four, with all sources
-valid and a free map. The join spends two cycles at the start of each frame
-(states hunt and start) before it takes the first beat, while the skid
-buffers take two beats. At four lanes the two cycles are hidden by the
-two-cycle beat rate and ingest takes 129,600 cycles. At eight lanes they are
-not, and ingest takes 64,802 cycles (the bench at eight lanes, section 10),
-which is 518,416 lane-cycles, 16 over the 518,400 of the requirements. This
-is open for the derivative ``paq8``.
+valid and a free map. A frame that needs no error frame ahead of it, has
+more than one line and a clean first beat takes that beat in the cycle in
+which the join finds the three starts of frame, so frames sent back to back
+follow each other without a lost cycle. Any other frame passes through a
+start state first, which costs two cycles and one more for each error frame
+sent ahead of it. Measured at the input ports, from the first accepted beat
+to the last, ingest takes 129,598 cycles at four lanes and 64,800 at eight
+(run r17), since the skid buffers accept the first beats ahead of the
+join.
 
 4.2 Solve
 ---------
@@ -422,7 +422,7 @@ about 3,470 cycles after its last beat. The inputs therefore stall for about
 last beat of the frame before (bench at eight lanes). At four lanes the
 first block row completes about 3,840 cycles after the first beat, after the
 solve of the frame before, so the join never waits and a sustained frame
-takes 129,602 cycles, the ingest time and the two cycles of the frame start.
+takes 129,600 cycles, the ingest time (run r17).
 
 5 Streams
 =========
@@ -912,29 +912,26 @@ The derivative ``paq8`` is the same RTL with eight ingest lanes
 (``PAQ_LANES`` = 8). Its design description is ``designs/paq8.json``, which
 sets the define for the RTL and for the bench. Its top module is ``paq``,
 and its ports, clocks, modes, port budgets, memories, pin edges and grid
-rules are those of release 1.0. The synthesized netlist of ``paq`` does not
-change with the define in place: ``make synth`` at one checkout path gave the
-same ``1_2_yosys.v`` (md5 ``98cce51d3d5cd0e4a86686d35932781c``) before and
-after it was added (run r14 record).
+rules are those of ``paq``.
 
 The bench runs at both lane counts from the same source. Its figures on the
-RTL are given below, from the bench check of run r14 at four lanes and from
+RTL are given below, from the bench check of run r17 at four lanes and from
 ``signoff run signoff/paq.toml --only design,bench -D
-design=designs/paq8.json`` at eight (run r14 record). Every run of the bench
-passes at both. At eight lanes the bench also reaches 99.65% of the lines
+design=designs/paq8.json`` at eight (run r17 record). Every run of the bench
+passes at both. At eight lanes the bench also reaches 99.66% of the lines
 and 99.69% of the branches and catches 30 of 30 and 17 of 20 mutants, as at
-four.
+four (run r17 record).
 
 ======================  ==========  ==========  ===================================
 Figure                  4 lanes     8 lanes     Limit
 ======================  ==========  ==========  ===================================
-ingest_cycles           129,600     64,802      518,400 lane-cycles
+ingest_cycles           129,598     64,800      518,400 lane-cycles
 solve_cycles            3,476       3,474       3,500
-frame_cycles            129,601     66,473
-sustained_cycles        129,602     66,473      ingest time plus 3,500
+frame_cycles            129,599     66,473
+sustained_cycles        129,600     66,473      ingest time plus 3,500
 largest_solve_cycles    3,489       3,487       3,500
 ======================  ==========  ==========  ===================================
 
-At eight lanes the ingest of 64,802 cycles is 16 lane-cycles over the limit,
-because of the two cycles of the frame start (section 4.1). The derivative
-has no sign-off configuration yet, so this goal is not judged at eight lanes.
+The derivative has no sign-off configuration, so these goals are judged at
+eight lanes by the bench alone, which fails a frame whose ingest exceeds one
+pixel per lane per cycle.
