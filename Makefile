@@ -270,7 +270,7 @@ timing-summary: flow-home
 SIGNOFF_CONFIG := signoff/paq.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: test test-model test-bench test-flow test-checks test-equiv test-reset early
+.PHONY: test test-model test-bench test-flow test-checks test-equiv test-reset test-retimed early
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_pin_currents.py
@@ -311,6 +311,24 @@ test-reset:
 	  else echo "test-reset: the $$fault fault gave exit $$code, not 1"; status=1; fi; \
 	done; \
 	exit $$status
+
+# The solver's read masks, whose bit 0 synthesis replaces by a constant 1,
+# checked in the bench's workload, largest and framing runs on the RTL, and
+# on a copy (tests/cases/retimed_mask_bad.patch) that loads bit 0 of the
+# last mask with 0, which the check must reject with exit 1
+RETIMED_BAD := build/retimed-bad
+
+test-retimed:
+	tests/retimed/run_retimed.sh rtl build/retimed/rtl
+	rm -rf $(RETIMED_BAD)
+	mkdir -p $(RETIMED_BAD)
+	cp -r rtl $(RETIMED_BAD)/rtl
+	patch -s -p1 -d $(RETIMED_BAD)/rtl < tests/cases/retimed_mask_bad.patch
+	@tests/retimed/run_retimed.sh $(RETIMED_BAD)/rtl $(RETIMED_BAD)/work > $(RETIMED_BAD)/run.log 2>&1; \
+	code=$$?; \
+	grep -E '^retimed: |^RETIMED (PASS|FAIL|ERROR)$$' $(RETIMED_BAD)/run.log; \
+	if [ $$code -eq 1 ]; then echo "test-retimed: the mask fault was rejected"; \
+	else echo "test-retimed: the mask fault gave exit $$code, not 1"; exit 1; fi
 
 # Goals are left to the whole run: the locked outline goals need layout
 # figures, which this run does not measure, and a goal without its figure
@@ -383,10 +401,10 @@ signoff:
 	$(MAKE) --no-print-directory pin-currents > $(SIGNOFF_OUT)/pin_currents.txt || status=1; \
 	exit $$status
 
-# Bench and flow run side by side; each half fails the target on its own.
+# Bench, flow and mask check run side by side; each fails the target on its own.
 test:
 	$(MAKE) test-model
 	$(MAKE) test-equiv
 	$(MAKE) test-reset
 	$(MAKE) test-checks
-	$(MAKE) -j2 test-bench test-flow
+	$(MAKE) -j3 test-bench test-flow test-retimed
