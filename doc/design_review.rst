@@ -183,9 +183,9 @@ they stay open until its own runs.
        clock-tree database, and the integration notes give the current of
        each pin edge from the sign-off drop analysis.
      - open for the derivative until its drop map and sign-off ``ir`` check.
-       For release 1.0 the current per edge and the largest pin current come
+       For ``paq`` the current per edge and the largest pin current come
        from the whole sign-off's drop analysis (``make pin-currents``,
-       integration notes section 4.1, run r14)
+       integration notes section 4.1, run r17)
    * - D2
      - ``frame_cycles`` starts at the second frame's first accepted beat, so
        a design that holds ``tready`` low between two frames reports no stall.
@@ -194,7 +194,7 @@ they stay open until its own runs.
        after the first frame's last accepted beat. The locked goals bound it
        by the ingest time plus 3,500 cycles.
      - bench ``test=workload`` at four and eight lanes, the ``goals`` check
-       of the whole sign-off (run r14)
+       of the whole sign-off (runs r14 and r17)
    * - D3
      - A drop-in outline at release 1.0's size holds the derivative's cells
        and macros at 48.1% of the core at the first placement, above the 46%
@@ -212,4 +212,4 @@ they stay open until its own runs.
        against the model and prints ``largest_solve_cycles``. The locked
        goals bound it by 3,500 cycles.
      - bench ``test=largest`` at four and eight lanes, the ``goals`` check of
-       the whole sign-off (run r14)
+       the whole sign-off (runs r14 and r17)

@@ -107,15 +107,15 @@ VDD     M6     y = 2.704 + 2.304 k     79 east, 79 west (k = 0 to 78)
 VSS     M6     y = 1.552 + 2.304 k     80 east, 80 west (k = 0 to 79)
 ======  =====  ======================  ==================================
 
-The current below is that of 85.77 mW, the power that sign-off's power check
-measured at the typical corner (0.70 V), which is 122.5 mA on each rail. Each
-pin's current is taken from the whole sign-off's drop analysis of run r14
+The current below is that of 85.69 mW, the power that sign-off's power check
+measured at the typical corner (0.70 V), which is 122.4 mA on each rail. Each
+pin's current is taken from the whole sign-off's drop analysis of run r17
 (``make pin-currents``), as the current that leaves the pin's node of the
 grid. The currents of all pins add up to the instances' current. The wide M6
 ends on the east and west edges carry about a third of each rail, and the
 west edge, nearer the accumulator column, carries the most.
 
-.. list-table:: Supply current by edge, 85.77 mW at 0.70 V (run r14)
+.. list-table:: Supply current by edge, 85.69 mW at 0.70 V (run r17)
    :header-rows: 1
    :widths: 10 8 14 14 14 20 20
 
@@ -129,41 +129,41 @@ west edge, nearer the accumulator column, carries the most.
    * - north
      - M7
      - 1,194 and 1,194
-     - 41.30 mA
-     - 41.10 mA
-     - 0.115 mA (x = 131.408 um)
-     - 0.106 mA (x = 132.624 um)
+     - 41.42 mA
+     - 41.22 mA
+     - 0.114 mA (x = 131.408 um)
+     - 0.105 mA (x = 132.624 um)
    * - south
      - M7
      - 1,194 and 1,194
-     - 38.47 mA
-     - 38.58 mA
+     - 38.27 mA
+     - 38.39 mA
      - 0.110 mA (x = 131.408 um)
      - 0.108 mA (x = 132.624 um)
    * - east
      - M6
      - 79 and 80
-     - 17.26 mA
-     - 17.30 mA
+     - 17.23 mA
+     - 17.27 mA
      - 0.314 mA (y = 157.072 um)
      - 0.324 mA (y = 155.920 um)
    * - west
      - M6
      - 79 and 80
      - 25.50 mA
-     - 25.56 mA
-     - 0.554 mA (y = 90.256 um)
-     - 0.557 mA (y = 86.800 um)
+     - 25.55 mA
+     - 0.564 mA (y = 99.472 um)
+     - 0.568 mA (y = 98.320 um)
    * - all
      -
      - 2,546 and 2,548
-     - 122.53 mA
-     - 122.53 mA
+     - 122.42 mA
+     - 122.42 mA
      -
      -
 
 An even share would put 0.048 mA on every pin. The largest M6 pin carries
-about 11 times that, so the top's joins at the east and west edges must be
+about 12 times that, so the top's joins at the east and west edges must be
 sized for the largest pin, not for the average.
 
 4.2 Drop budget
@@ -176,8 +176,8 @@ its own 3%, measured from its supply pins with every pin held at the supply.
 The top must hold the drop at the strap ends within what is left of the
 chip's budget once the block's 3% is taken, on every pin of all four edges.
 
-Run r12's sign-off read 2.85% on ``VDD`` (20.0 mV) and 2.96% on ``VSS``
-(20.7 mV) at 85.77 mW, within the block's share, worst at the accumulator
+Run r17's sign-off read 2.85% on ``VDD`` (19.9 mV) and 2.96% on ``VSS``
+(20.7 mV) at 85.69 mW, within the block's share, worst at the accumulator
 macro ``u_moment.acc_gen[1].u_accum.u_ram`` (77.508, 106.512 um), over the
 middle of the die, far from every edge. The block's ``VSS`` drop lies 0.04%
 of the supply under its share, so the drop grows over 3% with any power
@@ -196,16 +196,16 @@ that none of its shapes, power included, lies on a reserved track in the GDS
 and in the LEF abstract. Its own M7 wires and straps use the two free tracks of
 each three, and the top can route over the block only on the reserved tracks.
 ``make checks`` holds the routed DEF, the GDS and the abstract to this rule,
-and found all three clean in run r12.
+and found all three clean in run r17.
 
-In run r12, 24 signal nets of the block ran on M7 beside a reserved track, for
-80.4 um in all. With a wire of the M7 width (0.032 um) on every reserved
-track over the die height, ``make feedthrough-timing`` read setup at
-+11.6 ps at the slow corner (0.1 ps less than without the wires) and hold at
-+6.0 ps at the fast corner, with the flow's extraction. The block therefore
-meets setup and hold at both corners with the top's feedthroughs in place;
-sign-off, which times the block without them, read +13.9 ps of setup and
-+3.9 ps of hold.
+In run r17, 3 signal nets of the block ran on M7 beside a reserved track, for
+16.5 um in all. With a wire of the M7 width (0.032 um) on every reserved
+track over the die height, ``make feedthrough-timing`` read setup at +1.4 ps
+at the slow corner (0.4 ps less than without the wires) and hold at +6.1 ps
+at the fast corner, with the flow's extraction. The target fails on a
+negative setup or hold slack with the wires at either corner, and ``make
+checks`` runs it. Sign-off, which times the block without the wires, read
++7.8 ps of setup and +5.4 ps of hold.
 
 6 Clocks and port timing
 ========================
@@ -292,20 +292,20 @@ timed.
 The budgets of section 6.2 count from the mean clock arrival at the block's
 registers, so the top needs that latency to place them against the block's
 clock pins. The mean arrival at the port registers is given below from run
-r12's sign-off clock check. Every port register lay within the 50 ps window
-at every corner: on clk at most 36.4 ps from the mean at SS (early, at
-``u_solver.lane_gen[4].u_lane.slope_1[0]``), 25.3 ps at TT and 20.1 ps at
-FF; on hclk at most 6.0 ps.
+r17's sign-off clock check. Every port register lay within the 50 ps window
+at every corner: on clk at most 35.1 ps from the mean at SS (late, at
+``u_solver.u_packer.valid[0]``), 26.7 ps at TT and 22.0 ps at FF; on hclk at
+most 7.4 ps.
 
 =======  ======  ========================  =====================
 Clock    Corner  Mean register arrival     Source
 =======  ======  ========================  =====================
-clk      SS      372.1 ps                  run r12, sign-off
-clk      TT      274.9 ps                  run r12, sign-off
-clk      FF      220.0 ps                  run r12, sign-off
-hclk     SS      128.4 ps                  run r12, sign-off
-hclk     TT      95.0 ps                   run r12, sign-off
-hclk     FF      75.9 ps                   run r12, sign-off
+clk      SS      355.5 ps                  run r17, sign-off
+clk      TT      263.3 ps                  run r17, sign-off
+clk      FF      211.4 ps                  run r17, sign-off
+hclk     SS      127.9 ps                  run r17, sign-off
+hclk     TT      94.9 ps                   run r17, sign-off
+hclk     FF      76.2 ps                   run r17, sign-off
 =======  ======  ========================  =====================
 
 Each Liberty model carries the latency of both clocks at its own corner. The
@@ -378,21 +378,21 @@ section 7.2, and in the Hasselt-PAQ Interface, section 3.
 Scan is full, in eight chains, each in one clock domain. ``test_mode`` and
 ``scan_en`` are held low in mode func and high in mode shift, in which both
 clocks run at 10 ns. ``scan_en`` is also the test enable of every clock gate,
-and ``test_mode`` bypasses the reset synchronizers. The chains of run r12 are
+and ``test_mode`` bypasses the reset synchronizers. The chains of run r17 are
 given below.
 
-=======  =================================  =======  ========================
-Chain    Ports                              Clock    Length (flip-flops)
-=======  =================================  =======  ========================
-0 to 5   ``scan_in[k]`` to ``scan_out[k]``  clk      1,905 each
-6        ``scan_in[6]`` to ``scan_out[6]``  clk      1,906
-7        ``scan_in[7]`` to ``scan_out[7]``  hclk     283
-=======  =================================  =======  ========================
+=============  =================================  =======  ====================
+Chain          Ports                              Clock    Length (flip-flops)
+=============  =================================  =======  ====================
+0 and 3        ``scan_in[k]`` to ``scan_out[k]``  clk      1,910 each
+1, 2, 4 to 6   ``scan_in[k]`` to ``scan_out[k]``  clk      1,911 each
+7              ``scan_in[7]`` to ``scan_out[7]``  hclk     283
+=============  =================================  =======  ====================
 
-The chains hold 13,619 flip-flops in all. The order of every chain and its
+The chains hold 13,658 flip-flops in all. The order of every chain and its
 inversion parity are in the flow's scan report (``scan_chains.txt``). The
 shift simulation of ``make checks`` passed through all eight chains of run
-r12's final netlist.
+r17's final netlist.
 
 9 Estimates
 ===========
@@ -405,9 +405,9 @@ are estimates:
 
 * setup and hold of every path to or from a macro pin at every corner, in
   sign-off and in the timing models. Run r08's worst hold, -5.63 ps at
-  the address input of map bank 2, was such a path; in run r12 no macro
+  the address input of map bank 2, was such a path; in run r17 no macro
   path is the worst of any mode and corner.
-* the power of 85.77 mW (run r12), of which the twelve macros take 66.3 mW:
+* the power of 85.69 mW (run r17), of which the twelve macros take 66.3 mW:
   44.3 mW from their typical Liberty power tables (2.82 mW for each
   fakeram_256x64, 5.44 mW for each fakeregfile_64x64, from the power
   check's instance report) and an assumed 2.0 mW for each fakeram_256x64
@@ -450,60 +450,62 @@ The views are listed below with the command and the run that made each.
      - Made by
    * - ``paq.lef``
      - abstract with the supply pins and the reserved M7 tracks free
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_func_slow.lib``
      - timing model of mode func at SS, with the feedthrough wires
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_func_fast.lib``
      - timing model of mode func at FF, with the feedthrough wires
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_func_typical.lib``
      - timing model of mode func at TT, with the feedthrough wires
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_shift_*.lib``
      - the same three corners for mode shift
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_*_nofeed.lib``
      - the six timing models without the feedthrough wires
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq.v``
      - netlist without physical-only cells
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_phys.v``
      - netlist with the physical-only cells (taps and fillers)
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq.spef``
      - parasitics of the final layout, with the feedthrough wires
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_nofeed.spef``
      - parasitics of the final layout without the feedthrough wires
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_func.sdc``
      - constraints of mode func, as timed in the models
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``paq_shift.sdc``
      - constraints of mode shift, as timed in the models
-     - ``make views``, run r12
+     - ``make views``, run r17
    * - ``6_final.gds``
      - layout, with nothing above M7 (no V7, M8, V8 or M9 shape), in
        ``build/flow/results/asap7/paq/base``
-     - ``make finish``, run r12
+     - ``make finish``, run r17
 
-The views come from run r12's final database, the one that sign-off
-passed. On it the feedthrough wires added 0.183 pF to the extracted
-64.116 pF (``views_spef_feed.rpt`` against ``views_spef_nofeed.rpt``).
-``make compare-models`` on run r12's views read the wires' cost in the
+The views come from run r17's final database, the one that sign-off
+judged. On it the feedthrough wires added 0.178 pF to the extracted
+64.273 pF (``views_spef_feed.rpt`` against ``views_spef_nofeed.rpt``).
+``make compare-models`` on run r17's views read the wires' cost in the
 models, as the largest table entry of each kind of arc:
 
 ==========  ==================  ==================  ==================
 Corner      Clock to output     Input setup         Input hold
 ==========  ==================  ==================  ==================
-slow        879.5 ps, +3.2 ps   302.9 ps, -0.3 ps   266.3 ps, +1.7 ps
-typical     614.9 ps, +2.2 ps   212.8 ps, -0.2 ps   202.5 ps, +1.2 ps
-fast        466.4 ps, +1.6 ps   165.1 ps, -0.2 ps   168.9 ps, +1.0 ps
+slow        902.4 ps, +3.2 ps   282.3 ps, -0.3 ps   244.0 ps, +0.9 ps
+typical     631.4 ps, +2.3 ps   185.8 ps, -0.2 ps   192.1 ps, +1.2 ps
+fast        478.1 ps, +1.7 ps   134.8 ps, -0.1 ps   162.3 ps, +1.1 ps
 ==========  ==================  ==================  ==================
 
-The figures are those of mode func; mode shift's models gave the same. The
+The figures are those of mode func. Mode shift's models gave the same but
+for input hold, whose largest entries are 243.5 ps (+1.9 ps), 188.5 ps
+(+1.5 ps) and 158.6 ps (+1.1 ps). The
 largest entries lie at the largest slew and load index of each table. On
 run r09's staged database the wires had made the worst clock-to-output 1.5
 to 2.7 ps longer and the worst input hold constraint 1.0 to 1.8 ps larger.

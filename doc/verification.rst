@@ -288,27 +288,27 @@ specification defines.
 
 The runs below were made on the RTL under Verilator 5.046, each at
 ``+period_ns=1.0``, by the bench check of the sign-off: at four lanes in the
-whole sign-off of run r14, and at eight lanes by ``signoff run
-signoff/paq.toml --only design,bench -D design=designs/paq8.json`` at the
-same commit. Times are the wall-clock seconds that Verilator reports for the
-simulation alone. The twelve runs take 6.8 s together at four lanes and
-4.9 s at eight, with the machine shared.
+whole sign-off of run r17, and at eight lanes by ``signoff run
+signoff/paq.toml --only design,bench,coverage,mutants -D
+design=designs/paq8.json`` on the same RTL. Times are the wall-clock seconds
+that Verilator reports for the simulation alone. The twelve runs take 4.8 s
+together at each lane count, with the machine shared.
 
 =======================  ======  ==============  ========  ==============  ========
 Run                      Result  4 lanes cycles  Time (s)  8 lanes cycles  Time (s)
 =======================  ======  ==============  ========  ==============  ========
-test=workload            pass    263,301         1.94      135,371         1.06
-test=context             pass    15,941          0.12      10,181          0.10
-test=realign             pass    10,356          0.09      8,311           0.07
-test=resets,seed=1       pass    151,308         1.23      137,713         1.04
-test=resets,seed=2       pass    151,350         1.08      137,555         1.11
-test=sensitivity         pass    7,291           0.06      4,271           0.05
-test=geometry            pass    135,606         0.78      70,181          0.48
-test=flow,seed=3         pass    35,356          0.23      26,416          0.17
-test=framing             pass    14,266          0.11      11,521          0.06
-test=registers           pass    23,763          0.18      23,728          0.16
-test=testmode            pass    4,033           0.04      3,463           0.04
-test=largest             pass    135,186         0.99      69,651          0.62
+test=workload            pass    263,226         1.62      135,301         1.22
+test=context             pass    15,861          0.10      10,096          0.09
+test=realign             pass    10,271          0.08      8,236           0.07
+test=resets,seed=1       pass    150,383         0.77      136,898         0.82
+test=resets,seed=2       pass    150,545         0.60      136,885         1.14
+test=sensitivity         pass    7,201           0.04      4,196           0.04
+test=geometry            pass    135,526         0.61      70,091          0.36
+test=flow,seed=3         pass    35,276          0.16      26,341          0.15
+test=framing             pass    15,596          0.08      12,786          0.10
+test=registers           pass    23,688          0.11      23,653          0.18
+test=testmode            pass    3,898           0.03      3,328           0.04
+test=largest             pass    135,111         0.60      69,576          0.64
 =======================  ======  ==============  ========  ==============  ========
 
 The workload and largest runs printed the figures below.
@@ -316,37 +316,39 @@ The workload and largest runs printed the figures below.
 ======================  ========  ========
 Figure                  4 lanes   8 lanes
 ======================  ========  ========
-ingest_cycles           129,600   64,802
+ingest_cycles           129,598   64,800
 solve_cycles            3,476     3,474
 lanes                   4         8
-frame_cycles            129,601   66,473
-sustained_cycles        129,602   66,473
+frame_cycles            129,599   66,473
+sustained_cycles        129,600   66,473
 largest_solve_cycles    3,489     3,487
 ======================  ========  ========
 
 At four lanes the first block row of the second frame completes about 3,840
 cycles after its first beat, later than the end of the first frame's solve,
-so the second frame is not held at the join. ``frame_cycles`` exceeds the
-ingest time by one cycle and ``sustained_cycles`` by two, the cycles of the
-frame start (specification section 4.1). At eight lanes the second frame's
-first beat follows the first frame's last beat at once, so both figures are
-equal, and the join holds the second frame for 1,671 cycles at its line 15
-until the first frame's solve ends. The two cycles of the frame start also
-make the eight-lane ingest 64,802 cycles, two over the 64,800 of one beat a
-cycle. At eight lanes coverage reached 99.65% of the lines and 99.69% of the
-branches, and the mutant check caught 30 of 30 and 17 of 20 with the same
-survivors as at four lanes (run r14 record, section 7).
+so the second frame is not held at the join, and its first beat is taken in
+the cycle after the first frame's last. The skid buffers accept the first
+beats of a frame ahead of the join, so ingest at the ports reads two cycles
+under 129,600 and ``frame_cycles`` one under it. At eight lanes the second
+frame's first beat follows the first frame's last beat at once, so both
+figures are equal, and the join holds the second frame at its line 15 until
+the first frame's solve ends. At eight lanes coverage reached 99.66% of the
+lines and 99.69% of the branches, and the mutant check caught 30 of 30 and
+17 of 20 with the same survivors as at four lanes (run r17 record).
 
-Every run at four lanes also passed from a random start state and from all
-ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``) before the
-largest run was added, and the workload and largest runs passed so at both
-lane counts. The reset
-run passed with seeds 3 to 10 and the flow run with seeds 1 to 8. The
-realign, framing and testmode runs also passed with seeds 2 to 9, which move
-the phase of ``HCLK``. In the reset run with seed 1, 4 of the reads ended
-with ERROR, 63 transfers were cut by ``HRESETn``, the frame-done event was
-kept in 16 steps and lost in 32, and a commit in flight was taken after a
-core reset in 11 of 24 steps.
+Verilator starts every register of the RTL at zero, so the power-up of the
+bench runs from that state in the sign-off's bench check. In run r17 every
+run at four lanes also passed from all ones and from a random start state
+(``+verilator+rand+reset+1`` and ``+verilator+rand+reset+2`` added to each
+run's plusargs in a copy of ``design.json``), and the sign-off's gate
+simulation ran the same power-up on the synthesized and the final netlist
+from three random start states and from all ones, 24 runs that all passed.
+On the RTL of release 1.0 the reset run passed with seeds 3 to 10 and the
+flow run with seeds 1 to 8. The realign, framing and testmode runs also
+passed with seeds 2 to 9, which move the phase of ``HCLK``. In the reset run
+with seed 1, 4 of the reads ended with ERROR, 63 transfers were cut by
+``HRESETn``, the frame-done event was kept in 16 steps and lost in 32, and a
+commit in flight was taken after a core reset in 11 of 24 steps.
 
 Each check was seen to fail on a bad input: an altered offset and an altered
 summary in the expected results, a short and a missing results file, an
@@ -364,7 +366,8 @@ modules (26 are required) and 17 of 20 in the control set (14 are
 required), against 28 and 16 before the checks for the mutants below were
 added. The earlier survivors are listed below with the behaviour at the
 ports that each one breaks and the run that now shows it. Mutant numbers
-are those of the sign-off's draw.
+are those of the sign-off's draw in run r17, in which the join's new lines
+moved the summary read's mutant from 105 to 106.
 
 ======  ====================================================  ===================================================
 Mutant  Change                                                Answer
@@ -381,7 +384,7 @@ Mutant  Change                                                Answer
 95      bit 2 of the similarity unit's count of blocks in     none, see below
         flight stuck at 1
 99      ``busy`` stuck at 1 in the solver's pass restart      none, see below
-105     ``!req_q`` inverted in the idle term of the summary   none, see below
+106     ``!req_q`` inverted in the idle term of the summary   none, see below
         read request
 ======  ====================================================  ===================================================
 
@@ -396,7 +399,7 @@ they stay survivors.
   pass flag is low. That state exists only between a core reset and the
   first frame, when no read has been issued, so the last-read marker that
   the restart needs is low.
-* Mutant 105 clears the start of a summary read in the cycle after the
+* Mutant 106 clears the start of a summary read in the cycle after the
   request is raised, and not in the cycle that raises it. The source
   ignores its start while its request is high, and the acknowledge cannot
   return within one ``HCLK`` cycle of the request, so the handshake is the
@@ -526,4 +529,35 @@ commit that added the target, the RTL block passed and the seeded fault was
 rejected. The bench's frames of section 6 passed on the changed RTL as well
 (``signoff run --only lock,design,bench,mutants,coverage``: bench 15 of 15,
 mutants 30 of 30 over all modules and 17 of 20 in the control set, with
-the survivors 95, 99 and 105 of section 6.1).
+the three survivors of section 6.1).
+
+9 Solver mask check
+===================
+
+Synthesis replaces bit 0 of the solver's ``last_mask`` and ``issue_mask`` by
+a constant 1, because every load of ``last_mask`` shifts ``8'hff`` right by
+at most seven places and ``issue_mask`` is loaded from it or with
+``8'hff``. The sign-off's rtl check leaves what these bits feed to its
+random cycles, which never make the solver read (run r17 record, section 6).
+``make test-retimed``, part of ``make test``, checks the bits on the RTL
+instead. ``tests/retimed/run_retimed.sh`` builds the bench under Verilator
+with the checker ``tests/retimed/paq_solver_retimed_check.sv`` bound into
+``paq_solver`` and runs ``+test=workload``, ``+test=largest`` and
+``+test=framing``.
+
+==========================================  =====================================
+Rule                                        Cycles checked
+==========================================  =====================================
+bit 0 of ``last_mask`` is 1                 every cycle out of reset in which the
+                                            solver is busy or reading
+bit 0 of ``issue_mask`` is 1                every cycle with a read issued
+at least one read issues                    each run
+==========================================  =====================================
+
+A run fails on a broken rule (exit 1). A missing tool or file, a failed
+build, a run that does not end with ``BENCH PASS`` and a verdict, or a
+time-out exits 2. In run r17 the three runs issued 6,630, 3,328 and 257
+reads without an error. The target also runs the check on a copy that loads
+``last_mask`` from ``8'hfe`` (``tests/cases/retimed_mask_bad.patch``) and
+fails unless that copy is rejected with exit 1; it was rejected in the
+workload, largest and framing runs.

@@ -226,9 +226,20 @@ um2 without macros.
      - 0 (r13's layout)
      - 13,881 (sign-off)
      - r14_bench_figures.rst, section 8
+   * - r17 make flow at b06eb81 (join mended), views, checks and sign-off
+       with --record
+     - sign-off (rtl check undecided, every other check passed)
+     - +7.8 (sign-off)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing clean; 217 markers of the clock nets'
+       double-spacing rule left by the ECO hold stage's router)
+     - 13,932 (sign-off)
+     - r17_join_mend.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
-is that of run r12 (runs/paq_routed.png, from make image on its final
+is that of run r17 (runs/paq_routed.png, from make image on its final
 database).
 
 Hold figures before the clock tree are with ideal clocks and are not repaired

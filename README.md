@@ -7,63 +7,54 @@ that every block reaches one quality target while the frame's mean offset stays
 rate neutral. The engine is one flat hard block, level `paq`, on ASAP7 with
 seven metal layers (M1 to M7) and a 1.0 GHz core clock, with twelve SRAM macros.
 
-![Routed layout of paq, run r12](runs/paq_routed.png)
+![Routed layout of paq, run r17](runs/paq_routed.png)
 
-The block is **signed off** at level `paq`: `SIGNOFF PASS`, 29 checks
-passed and five not applicable (frozen, antenna, rebuilt, levels, faults),
-in both modes (`func` and `shift`) at every corner. Run r12 is `make
-signoff` from a clean clone at `c2be69d`: every real check of its sign-off
-passed, and it failed only on the pending rows of setup, hold and port skew,
-which had nothing left under them. The rows were removed at `d864b46`,
-where no input of the flow, the views or the checks had changed, and the
-sign-off step ran again on r12's results, once as `make signoff` runs it
-and once with `--release`; both gave `SIGNOFF PASS`. Run r13 then ran the
-whole flow, the views and the checks again from a clean clone at
-`d864b46` and repeated r12 exactly (the same final DEF, netlist and
-abstract, byte for byte); its sign-off with `--release` gave `SIGNOFF
-PASS` with r12's figures. The earlier runs took
-the design there: r05 was the first full pass, r08 the first `make signoff`
-from a clean checkout (`SIGNOFF FAIL`, 20 checks passed), r09 to r11 the
-grid, tree, hold and ECO fixes, and r12 the RTL change of the contrast
-denominator and the port balance (see `runs/README.rst`). Release 1.0.1
-keeps that layout and was signed off again in run r15 (`SIGNOFF PASS`,
-29 passed, with `--release`), judged by a bench that also measures the
-sustained frame from the end of the frame before and the solve of the
-largest frame. The block is one
-flat level, so its sign-off timing is flat timing.
+The current layout is that of run r17, made with `make flow THREADS=12`
+from commit `b06eb81`, whose join takes a clean frame's first beat in the
+cycle in which it finds the three starts of frame and discards a frame
+broken on its first beat. Its sign-off is **open on one item**: `signoff
+run signoff/paq.toml` gives `SIGNOFF OPEN`, every check but `rtl` passing
+in both modes (`func` and `shift`) at every corner. The `rtl` check ends
+undecided, because its random cycles move nothing behind the two solver
+registers that synthesis replaces by a constant. The sign-off command
+cannot serve the design there, so the item stands in `signoff/pending`
+with a reason that starts with `tool:`, and `make test-retimed` stands in
+for it (see Status). Release 1.0 and release 1.0.1 (runs r12 to r15) were
+signed off with `SIGNOFF PASS` on the layout before the join's mend, and
+`runs/README.rst` lists every run. The block is one flat level, so its
+sign-off timing is flat timing.
 
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/README.rst`) and the
-commit at which that run's flow started. Run r12 is one `make signoff` from
-a clean clone at `c2be69d`; its sign-off step was run again at `d864b46`
-with the same figures.
+commit at which that run's flow started. Run r17 is `make flow` at
+`b06eb81`, then `make views`, `make checks` and the whole sign-off run with
+`--record` on its results.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off setup +13.9 ps at SS (+170.8 ps at TT, +236.5 ps at FF) | r12 | `c2be69d` |
-| Fabric clock `hclk` | 400 MHz | met in sign-off timing | r12 | `c2be69d` |
-| Hold, every mode and corner | 0 ps or more | sign-off hold +3.9 ps at FF (+9.3 ps at TT, +16.8 ps at SS) | r12 | `c2be69d` |
-| Timing with the top's feedthroughs | setup and hold at least 0 with a wire on every reserved M7 track | flow's extraction: setup +11.6 ps at the slow corner, hold +6.0 ps at the fast corner (0.1 ps of setup lost to the wires) | r12, `make feedthrough-timing` | `c2be69d` |
-| Instances | about 50,000 planned, 150,000 allowed by the size check | 87,493 synthesized cells; 104,167 standard cells in the final layout | r12 | `c2be69d` |
+| Core clock `clk` at SS (0.63 V, 100 C) | 1.0 GHz | sign-off setup +7.8 ps at SS (+184.9 ps at TT, +242.4 ps at FF) | r17 | `b06eb81` |
+| Fabric clock `hclk` | 400 MHz | met in sign-off timing | r17 | `b06eb81` |
+| Hold, every mode and corner | 0 ps or more | sign-off hold +5.4 ps at FF (+7.1 ps at TT, +11.0 ps at SS) | r17 | `b06eb81` |
+| Timing with the top's feedthroughs | setup and hold at least 0 with a wire on every reserved M7 track | flow's extraction: setup +1.4 ps at the slow corner, hold +6.1 ps at the fast corner (0.4 ps of setup lost to the wires); `make checks` fails on a negative slack | r17, `make feedthrough-timing` | `b06eb81` |
+| Instances | about 50,000 planned, 150,000 allowed by the size check | 87,337 synthesized cells | r17 | `b06eb81` |
 | Ingest lanes | 4 to 8, nearest 50,000 instances | 4 | r01 | `521a02e` |
-| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen; sign-off die_area_um2 42,883, die_aspect 1.25), 46% after global placement, 49.06% final | r12 | `c2be69d` |
-| Layers | M1 to M7, reserved M7 tracks free | routed DEF, GDS and abstract clean on every reserved track and above M7 | r12, `make checks` | `c2be69d` |
-| Vt | SLVT at most 32% of instances | 9.9% of the routed instances | r12, `make checks` | `c2be69d` |
-| Routing, DRC and LVS | no violation; no DRC class beyond a stock block's | sign-off routing, drc and lvs clean; the router had no violation after its 8th pass | r12 | `c2be69d` |
-| Data slew | at most 320 ps | 259 ps at worst (sign-off electrical check) | r12 | `c2be69d` |
-| Supply drop | at most 3% (locked limit), fed at the die-edge strap ends | 2.85% on VDD (20.0 mV), 2.96% on VSS (20.7 mV) | r12 | `c2be69d` |
-| Clock-pin slew and port skew | at most 60 ps at TT; port registers within 50 ps of the mean | clock-pin slew 49.2 ps at TT; port skew 36.4 ps on clk at SS (0 of 1,079 port registers over 50 ps), 6.0 ps on hclk | r12 | `c2be69d` |
-| Power | (estimate) | 85.77 mW at TT | r12 | `c2be69d` |
-| Ingest | 518,400 lane-cycles per 960x540 frame | 129,600 cycles x 4 lanes = 518,400 | r14 sign-off bench (`test=workload`) | `0ba150c` |
-| Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | r14 sign-off bench (`test=workload`) | `0ba150c` |
-| Solve of the largest frame (1,024x512, 2,048 blocks) | 3,500 cycles or fewer | 3,489 (counted as the solve above) | r14 sign-off bench (`test=largest`) | `0ba150c` |
-| Sustained frame | ingest plus at most 3,500, from the cycle after the previous frame's last beat | ingest plus 2 (129,602 cycles) | r14 sign-off bench (`test=workload`) | `0ba150c` |
+| Outline | W = 1.25 H, 46% starting utilization | die 231.525 x 185.220 um (frozen; sign-off die_area_um2 42,883, die_aspect 1.25) | r17 | `b06eb81` |
+| Layers | M1 to M7, reserved M7 tracks free | routed DEF, GDS and abstract clean on every reserved track and above M7 | r17, `make checks` | `b06eb81` |
+| Vt | SLVT at most 32% of instances | 10.8% of the routed instances | r17, `make checks` | `b06eb81` |
+| Routing, DRC and LVS | no violation; no DRC class beyond a stock block's | sign-off routing, drc and lvs clean | r17 | `b06eb81` |
+| Data slew | at most 320 ps | 288 ps at worst (sign-off electrical check) | r17 | `b06eb81` |
+| Supply drop | at most 3% (locked limit), fed at the die-edge strap ends | 2.85% on VDD (19.9 mV), 2.96% on VSS (20.7 mV) | r17 | `b06eb81` |
+| Clock-pin slew and port skew | at most 60 ps at TT; port registers within 50 ps of the mean | clock-pin slew 27.1 ps at TT; port skew 35.1 ps on clk at SS (0 of 1,079 port registers over 50 ps), 7.4 ps on hclk | r17 | `b06eb81` |
+| Power | (estimate) | 85.69 mW at TT | r17 | `b06eb81` |
+| Ingest | 518,400 lane-cycles per 960x540 frame | 129,598 cycles x 4 lanes = 518,392; every frame sent back to back with a free map at most 129,600 (bench check) | r17 sign-off bench (`test=workload`) | `b06eb81` |
+| Solve | 3,500 cycles or fewer | 3,476 (upper bound, includes the pipeline after the last beat) | r17 sign-off bench (`test=workload`) | `b06eb81` |
+| Solve of the largest frame (1,024x512, 2,048 blocks) | 3,500 cycles or fewer | 3,489 (counted as the solve above) | r17 sign-off bench (`test=largest`) | `b06eb81` |
+| Sustained frame | ingest plus at most 3,500, from the cycle after the previous frame's last beat | 129,600 cycles, the ingest time | r17 sign-off bench (`test=workload`) | `b06eb81` |
 
-Figures from the bench come from the bench check of r14's sign-off on the
-RTL, which measured release 1.0 again with the bench of release 1.0.1. Layout and timing figures come from the sign-off runs of the runs named
-and from `make checks`, as their records in `runs/` give them;
-`runs/signoff.csv` holds r12's recorded figures.
+Layout, timing and bench figures come from run r17's whole sign-off and
+from `make checks` on its results, as its record in `runs/` gives them;
+`runs/signoff.csv` holds r17's recorded figures.
 
 ## Release 1.0
 
@@ -98,32 +89,32 @@ sign-off drop analysis, and the size by unit of the release RTL.
 Closed: the specification, the bit-exact reference model, the full RTL at
 LANES = 4, the top-level bench (all runs pass on the RTL, the mutant check
 catches 30 of 30 over all modules and 17 of 20 in control logic, and
-coverage reaches 99.65% of lines and 99.70% of branches in r12's sign-off), the seven-layer technology set-up, the
-floorplan, scan insertion in eight chains, the clock trees, global and
-detailed routing without violation, the power grid within the drop limit,
-the ECO stages, the hand-off views (with and without the top's feedthrough
-wires) and the project's own checks, all in run r12, and the whole sign-off.
+coverage reaches 99.66% of lines and 99.70% of branches in r17's sign-off),
+the seven-layer technology set-up, the floorplan, scan insertion in eight
+chains, the clock trees, global and detailed routing, the power grid within
+the drop limit, the ECO stages, the hand-off views (with and without the
+top's feedthrough wires) and the project's own checks, all in run r17.
 
-Left open, none of them a sign-off miss:
+Open:
 
-- Three control-logic mutants survive (95, 99 and 105); the Hasselt-PAQ Verification Plan, section 6.1, gives the reason for each.
-- Sign-off's rtl check rests 63 of its 43,910 compare points on 20,000 random cycles instead of a proof, and both equivalence checks compare only with `scan_en` and `test_mode` at 0. The scan flush simulation of `make checks` shifts patterns through each of the eight chains of the final netlist; scan capture is not compared.
-- Sign-off's DRC deck ran on 92 of the die's 456 windows, and 142,659 markers lie in 13 rules that stock blocks break too, which it does not judge.
+- Sign-off's `rtl` check is undecided on the points behind the solver's two mask bits that synthesis replaces by a constant 1, since its random cycles never make the solver read (runs r17 and its repeat). The row `paq:rtl:run` in `signoff/pending` holds it, with a reason that starts with `tool:`, so the verdict is `SIGNOFF OPEN`, not `SIGNOFF PASS`. `make test-retimed` (part of `make test`) stands in: it checks on the RTL, over the bench's workload, largest and framing runs, that both bits are 1 wherever they are read, and it rejects a copy that loads bit 0 of the last mask with 0 (run r17 record, section 6).
+- Three control-logic mutants survive (95, 99 and 106); the Hasselt-PAQ Verification Plan, section 6.1, gives the reason for each.
+- Both equivalence checks compare only with `scan_en` and `test_mode` at 0. The scan flush simulation of `make checks` shifts patterns through each of the eight chains of the final netlist; scan capture is not compared.
+- Sign-off's DRC deck ran on 92 of the die's 456 windows, and 142,663 markers lie in 14 rules that stock blocks break too, which it does not judge.
+- The ECO hold stage's router ended with 217 markers of the clock trees' double-spacing rule on M1 and M2 (gaps of 18 to 27 nm to the rails, at or above the LEF's spacing); sign-off's routing check holds such nets to the LEF's spacing and found none (run r17 record, section 7).
 - The macros have typical timing and power views only, so every macro path and the power, supply current and drop are estimates (integration notes, section 9). The drop on VSS, 2.96%, is 0.04% of the supply under its limit.
-- At eight lanes (the derivative `paq8`, tried on the RTL only) ingest takes 64,802 cycles, 16 lane-cycles over the 518,400 of the requirements, because the join spends two cycles at each frame's start; four lanes hide them (specification section 4.1, run r14).
-- Hold at FF, +3.9 ps, is the smallest margin; the flow's extraction reads hold 1.9 ps better than sign-off (run r12 record, section 7).
+- Setup at SS, +7.8 ps, and the flow's +1.4 ps with the feedthrough wires are the smallest margins; the worst paths are the solver lanes' multiplies under their gated clock tree (run r17 record, section 4).
 
 ## RTL freeze
 
-The RTL is frozen for closure. The last RTL change is commit "Contrast
-denominator by carry-save and carry-select" (`3fe85dc`), whose reason was
-run r11's sign-off setup miss of 20.6 ps at the contrast denominator's
-ripple carry; it is written up in `runs/r12_signoff_pass.rst` and proven
-by `make test-equiv`. The change before it, "RTL: carry-select halves for
-the moment differences and the sum of squares", was called for by runs r05
-and r06. The outline is frozen in `flow/config.mk` with the figures of run
+The RTL is frozen for closure. The last RTL change is commit "Join: pop
+the start-of-frame heads on a break at the first beat, and start a clean
+frame in the hunt cycle" (`b06eb81`), whose reasons and runs are written up
+in `runs/r17_join_mend.rst`. The change before it, "Contrast denominator by
+carry-save and carry-select" (`3fe85dc`), was called for by run r11's
+sign-off setup miss and is proven by `make test-equiv`. The outline is frozen in `flow/config.mk` with the figures of run
 r05. Sign-off measures it as `die_area_um2` = 42,883 and `core_area_um2` =
-41,973 (runs r07 to r12). The locked limits hold the outline as two goals,
+41,973 (runs r07 to r17). The locked limits hold the outline as two goals,
 `die_area_um2` (42,880 to 42,886) and `die_aspect` (1.2495 to 1.2505).
 Every goal is judged by the whole sign-off run of `make signoff` only. CI's
 bench run leaves the `goals` check out, since it measures no layout figure
@@ -144,10 +135,10 @@ judged in the whole run as well.
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `rtl/` | Verilog of every unit, one module per file; `rtl/macros/` holds the SRAM models and the clock-gate cell model |
 | `model/` | bit-exact Python reference model |
-| `tb/`, `tests/` | top-level testbench, model tests, the case generator and its generated cases, scan flush and four-state reset simulations |
+| `tb/`, `tests/` | top-level testbench, model tests, the case generator and its generated cases, scan flush and four-state reset simulations, the solver mask check |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, seven-layer technology generator, floorplan check, physical checks (`flow/checks/`) |
-| `signoff/` | sign-off configuration and locked limits (no item is pending since run r12) |
+| `signoff/` | sign-off configuration, locked limits and the pending list (`signoff/pending`, one row since run r17) |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -167,7 +158,7 @@ only pytest and, where the Python in use lacks it, the klayout module.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the proof of the carry-save contrast denominator (`make test-equiv`: the RTL block against its one-line reference, and a seeded fault that it must reject), the four-state reset simulation on the RTL and on two seeded reset faults that it must reject (`make test-reset`), the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,mutants,coverage` (goals are judged by the whole run only) beside the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
+| `make test` | the test command: model tests, the proof of the carry-save contrast denominator (`make test-equiv`: the RTL block against its one-line reference, and a seeded fault that it must reject), the four-state reset simulation on the RTL and on two seeded reset faults that it must reject (`make test-reset`), the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,mutants,coverage` (goals are judged by the whole run only) beside the solver mask check (`make test-retimed`) and the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
 | `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and `SIGNOFF_ARGS=--release` judges the release bars (the two can't be given together: a release compares its figures with the record) |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, the threshold-voltage ECO, the hold ECO, fill, final report and GDS, each stage from the saved database of the one before |
 | `make eco` | threshold-voltage swaps on the routed block for the last slew, setup and hold misses, with the flow's extraction at both corners; no cell moves and no wire changes (part of `make flow`) |
