@@ -861,9 +861,10 @@ r07     1.6 ps worse        reference           1.9 ps better       reference
 r08     -0.36 ps            +1.70 ps            -5.69 ps            -5.63 ps
 r09     -20.91 ps           -17.21 ps           -10.42 ps           -9.61 ps
 r12     +11.7 ps            +13.9 ps            +5.8 ps             +3.9 ps
+r17     +1.8 ps             +7.8 ps             +6.1 ps             +5.4 ps
 ======  ==================  ==================  ==================  ==================
 
-The flow's extraction reads setup 1.6 to 3.7 ps worse than sign-off, so the
+The flow's extraction reads setup 1.6 to 6.0 ps worse than sign-off, so the
 ECO's 2 ps setup margin leaves sign-off at or above the flow's figure. Hold at
 the fast corner agrees within 1.9 ps either way, which the 6 ps hold margin
 covers. Run r12's figures (the flow's on the final database, from ``make
@@ -899,7 +900,11 @@ routing check does not hold clock nets to. Sign-off then read hold at
 +3.1 ps at every mode and corner, with lvs, routing and the sampled DRC
 windows clean. In run r12, within ``make flow``, it put 21 buffers at 21
 endpoints; the router needed four passes (234, 210, 210 and no violation)
-and did not stop on a pin, and sign-off read hold at +3.9 ps at FF.
+and did not stop on a pin, and sign-off read hold at +3.9 ps at FF. In run
+r17 it put 6 buffers at 5 endpoints; the router stopped once with DRT-1231
+on a scan enable pin and ended its 30th pass with 217 markers, all of the
+clock nets' double spacing from the rails on M1 and M2. Sign-off's routing
+check passed, and hold read +5.4 ps at FF.
 Placement-based repair with a complete new detailed route was tried
 first and dropped: on runs r06 and r07 the router routed every net again over
 the existing wires, and counted about two million violations in its first

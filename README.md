@@ -171,6 +171,7 @@ only pytest and, where the Python in use lacks it, the klayout module.
 | `make compare-models` | the worst clock-to-output, input setup and input hold of the timing models with the feedthrough wires against the set without them (a report) |
 | `make checks` | the layer and M7 reservation check on the final DEF, GDS and abstract, the SLVT share, the outline and utilization, the scan flush on the final netlist, the four-state reset simulation and the feedthrough timing |
 | `make feedthrough-timing` | setup and hold with a wire on every reserved M7 track, against the same layout without them, one session a corner; fails on a negative setup or hold slack with the wires at either corner (part of `make checks`) |
+| `make test-retimed` | the solver's two mask bits that synthesis replaces by a constant, checked on the RTL over the bench's workload, largest and framing runs, and a seeded fault that the check must reject (part of `make test`; it stands in for the undecided points of sign-off's rtl check) |
 | `make test-feedthrough` | the feedthrough timing on the final layout with a 900 ps `clk`, which must fail at the slow corner (needs the final database, so CI does not run it) |
 | `make check-floorplan` | floorplan, pin, layer, keep-out and M7 reservation targets on the placed database |
 | `make timing-summary STAGE=3_place` | failing endpoints by unit at a stage |
