@@ -49,7 +49,8 @@ mkdir -p "$work"
 
 # Build
 # shellcheck disable=SC2086
-timeout 900 verilator --binary -j 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+timeout 1800 verilator --binary -j 4 --output-groups 4 --output-split-cfuncs 1000 --timing \
+    --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DPAQ_LANES=4 \
     --top-module paq_tb --Mdir "$work/obj" -o bench -I"$root/tb" -I"$rtl" \
     "${models[@]}" $sources "$checker" >"$work/build.log" 2>&1
