@@ -228,7 +228,8 @@ um2 without macros.
      - r14_bench_figures.rst, section 8
    * - r17 make flow at b06eb81 (join mended), views, checks and sign-off
        with --record
-     - sign-off (rtl check undecided, every other check passed)
+     - sign-off (rtl check undecided, every other check passed; with the
+       pending row, SIGNOFF OPEN, 28 passed)
      - +7.8 (sign-off)
      - 0
      - +5.4 (sign-off, FF)

@@ -78,7 +78,18 @@ THREADS=12`` (10:00 to 12:13, 2 h 13 min). Then, on its results at
 THREADS=4`` beside ``signoff run signoff/paq.toml -j 8 --record`` (56 min),
 then ``make pin-currents``, ``make compare-models``, ``make image`` and
 ``make test-feedthrough``. The sign-off's ``rtl`` check was run again on
-its own (section 6).
+its own (section 6). After the pending row of section 6 and ``make
+test-retimed`` (``0be86b0``), the whole sign-off ran again on the same
+results at ``0be86b0`` (``-j 10``, 50 min), without ``--record``:
+
+.. code-block:: text
+
+   OPEN  rtl          0 of 1 items passed, 2248 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF OPEN paq (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the recorded one. CI's ``.ci/run`` from a fresh clone
+of ``4662331`` with an empty ``HOME`` passed in 18 min.
 
 4 Stages
 ========
@@ -313,7 +324,8 @@ the router's markers itself; it is left as it is.
 8 Unchecked and open
 ====================
 
-* The sign-off verdict is FAIL on the ``rtl`` check alone (section 6).
+* The sign-off verdict is ``SIGNOFF OPEN`` on the ``rtl`` check alone
+  (section 6), not ``SIGNOFF PASS``.
 * Setup at SS is 7.8 ps, about half of release 1.0's margin, and the
   flow's extraction read 1.4 ps with the feedthrough wires. The worst paths
   are the solver lanes' multiplies under the gated lane tree.
