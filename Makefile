@@ -332,9 +332,10 @@ test-retimed:
 
 # Goals are left to the whole run: the locked outline goals need layout
 # figures, which this run does not measure, and a goal without its figure
-# fails.
+# fails. The faults check plants each [[fault]] of the sign-off
+# configuration in a copy and runs the bench run that must reject it.
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage,faults \
 	    --out $(SIGNOFF_OUT)/paq-bench
 
 early:

@@ -110,6 +110,12 @@ offsets of seed 1098 and the final target of seed 109. In most other seeds a
 luminance off by one in its last bit is lost in the rounding of ``q_t`` or
 of the offset.
 
+Entry 42 (seed 94, 8x32, targets 8,192 to 16,384) was picked with the model
+from the frames of seeds 90 to 96. It fits, with a final target of 16,274,
+although its last pass sums +1: pass 6 summed -10, so not every pass was
+positive, and the frame is not a no-fit at the high end. No other entry ends its
+passes on a positive sum after a negative one.
+
 2 Runs
 ======
 
@@ -130,8 +136,11 @@ Run (plusargs)               Frames      Covers                                 
 ``+test=context``            2 to 5, 3   back-to-back frames whose QPs, clamps, threshold,  R1
                                          target range, mask and geometry all differ, a
                                          commit during each solve, a second commit held
-                                         behind the first, a stalled output holding the
-                                         next frame at its first block row
+                                         behind the first; two commits in back-to-back
+                                         transfers, with COMMIT read as in flight and
+                                         held by the two reads that follow them; a
+                                         stalled output holding the next frame at its
+                                         first block row
 ``+test=realign``            6 to 14     core reset with the source at beat 1 of frame 3,   R2
                                          rec0 at its first beat and rec1 at the last beat
                                          of frame 2; a start of frame lost on rec1; frame
@@ -160,10 +169,11 @@ Run (plusargs)               Frames      Covers                                 
                              36, 37      scoring better, threshold 0, masking bias; dark
                                          blocks whose offsets and final target change with
                                          the last bit of the luminance
-``+test=geometry``           20 to 25    partial last block row, narrowest frame (4         none
-                                         columns), 2,048 blocks with a last row of one
+``+test=geometry``           20 to 25,   partial last block row, narrowest frame (4         none
+                             42          columns), 2,048 blocks with a last row of one
                                          line, block counts not a multiple of eight,
-                                         no-fit low and no-fit high
+                                         no-fit low and no-fit high, a fit whose last
+                                         pass sums positive after a negative pass
 ``+test=flow +seed=3``       2, 20 to    random gaps on each input stream, random           R1
                              29          ``m_ofs_tready``, a long output stall with frames
                                          queued behind it, stalls of 40 and 25 cycles
@@ -287,28 +297,29 @@ specification defines.
 =========
 
 The runs below were made on the RTL under Verilator 5.046, each at
-``+period_ns=1.0``, by the bench check of the sign-off: at four lanes in the
-whole sign-off of run r17, and at eight lanes by ``signoff run
-signoff/paq.toml --only design,bench,coverage,mutants -D
-design=designs/paq8.json`` on the same RTL. Times are the wall-clock seconds
-that Verilator reports for the simulation alone. The twelve runs take 4.8 s
-together at each lane count, with the machine shared.
+``+period_ns=1.0``, by the bench check of the sign-off in run r18: at four
+lanes by ``make test-bench``, and at eight lanes by ``signoff run
+signoff/paq.toml --only design,bench -D design=designs/paq8.json`` on the
+same RTL. Times are the wall-clock seconds that Verilator reports for the
+simulation alone. The twelve runs take 8.9 s together at four lanes and
+6.7 s at eight, with the machine shared. Only the context and geometry runs
+differ from run r17's, by the steps that section 6.3 describes.
 
 =======================  ======  ==============  ========  ==============  ========
 Run                      Result  4 lanes cycles  Time (s)  8 lanes cycles  Time (s)
 =======================  ======  ==============  ========  ==============  ========
-test=workload            pass    263,226         1.62      135,301         1.22
-test=context             pass    15,861          0.10      10,096          0.09
-test=realign             pass    10,271          0.08      8,236           0.07
-test=resets,seed=1       pass    150,383         0.77      136,898         0.82
-test=resets,seed=2       pass    150,545         0.60      136,885         1.14
-test=sensitivity         pass    7,201           0.04      4,196           0.04
-test=geometry            pass    135,526         0.61      70,091          0.36
-test=flow,seed=3         pass    35,276          0.16      26,341          0.15
-test=framing             pass    15,596          0.08      12,786          0.10
-test=registers           pass    23,688          0.11      23,653          0.18
-test=testmode            pass    3,898           0.03      3,328           0.04
-test=largest             pass    135,111         0.60      69,576          0.64
+test=workload            pass    263,226         2.68      135,301         1.23
+test=context             pass    15,931          0.18      10,166          0.14
+test=realign             pass    10,271          0.11      8,236           0.07
+test=resets,seed=1       pass    150,383         1.00      136,898         1.67
+test=resets,seed=2       pass    150,545         1.51      136,885         1.22
+test=sensitivity         pass    7,201           0.11      4,196           0.09
+test=geometry            pass    136,631         1.57      70,691          0.84
+test=flow,seed=3         pass    35,276          0.28      26,341          0.31
+test=framing             pass    15,596          0.20      12,786          0.10
+test=registers           pass    23,688          0.27      23,653          0.22
+test=testmode            pass    3,898           0.07      3,328           0.05
+test=largest             pass    135,111         0.92      69,576          0.79
 =======================  ======  ==============  ========  ==============  ========
 
 The workload and largest runs printed the figures below.
@@ -343,6 +354,9 @@ run at four lanes also passed from all ones and from a random start state
 run's plusargs in a copy of ``design.json``), and the sign-off's gate
 simulation ran the same power-up on the synthesized and the final netlist
 from three random start states and from all ones, 24 runs that all passed.
+In run r18 the context and geometry runs, whose steps changed, passed from
+both start states as well, on a Verilator build of the bench outside the
+sign-off; the gate simulation has not been run with them.
 On the RTL of release 1.0 the reset run passed with seeds 3 to 10 and the
 flow run with seeds 1 to 8. The realign, framing and testmode runs also
 passed with seeds 2 to 9, which move the phase of ``HCLK``. In the reset run
@@ -367,7 +381,8 @@ required), against 28 and 16 before the checks for the mutants below were
 added. The earlier survivors are listed below with the behaviour at the
 ports that each one breaks and the run that now shows it. Mutant numbers
 are those of the sign-off's draw in run r17, in which the join's new lines
-moved the summary read's mutant from 105 to 106.
+moved the summary read's mutant from 105 to 106. Run r18, with the bench of
+section 6.3, drew the same mutants and had the same counts and survivors.
 
 ======  ====================================================  ===================================================
 Mutant  Change                                                Answer
@@ -411,11 +426,9 @@ they stay survivors.
 ----------------------
 
 Coverage had three branches that no run reached. Two are now reached and one
-cannot be, so the coverage check of the sign-off counts 326 of 327 branches
-(99.7%) and 860 of 863 lines, against 324 branches before. Run r12's
-sign-off, on the RTL with the carry-save contrast denominator, counted 328
-of 329 branches and 861 of 864 lines. The three lines left are the body of
-the unreachable branch.
+cannot be. In run r18 the coverage check of the sign-off counted 331 of 332
+branches (99.70%) and 870 of 873 lines (99.66%). The three lines left are
+the body of the unreachable branch.
 
 ===========================  ==============================================  ================================
 Branch                       Condition                                       Reached by
@@ -430,6 +443,27 @@ else                         for the host                                    fra
 ``paq_skid.v:54`` else       a beat taken and a beat pushed while the skid   unreachable: with two entries
                              buffer holds two                                held ``s_*_tready`` is low
 ===========================  ==============================================  ================================
+
+6.3 Seeded faults
+-----------------
+
+Two one-line faults of the RTL, outside the mutant draw, are faults of the
+sign-off configuration (``[[fault]]``). The sign-off's faults check applies
+each patch of ``tests/cases`` to a copy of the project and requires the
+named bench run, which passes on the RTL, to fail there. ``make test-bench``,
+and so CI, runs that check. In run r18 both were rejected.
+
+==================================  ==========================================  ==============================================
+Patch                               Change                                      Rejected by
+==================================  ==========================================  ==============================================
+``fault_commit_in_flight.patch``    the host never sets its commit-in-flight    ``+test=context``: the first of the two reads
+                                    flag (``paq_host.v``, launch branch)        after two back-to-back commits gives COMMIT
+                                                                                = 1, where a commit in flight and a commit
+                                                                                held (3) are required
+``fault_all_positive.patch``        the solver keeps ``all_positive`` at 1      ``+test=geometry``: frame 42 (section 1.3) is
+                                    through the passes (``paq_solver.v``)       answered with zero offsets, as a no-fit at the
+                                                                                high end, where it fits at target 16,274
+==================================  ==========================================  ==============================================
 
 7 Reset simulation
 ==================

@@ -238,6 +238,16 @@ um2 without macros.
        double-spacing rule left by the ECO hold stage's router)
      - 13,932 (sign-off)
      - r17_join_mend.rst
+   * - r18 bench with two seeded RTL faults (make test-bench and the bench
+       at eight lanes; no layout)
+     - bench, coverage, mutants and faults (both faults rejected)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - r18_seeded_faults.rst
 
 The checks that CI runs are recorded in r03_ci_checks.rst. The routed picture
 is that of run r17 (runs/paq_routed.png, from make image on its final

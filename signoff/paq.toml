@@ -174,3 +174,17 @@ reason = "AHB-Lite: a slave tells transfers apart by HTRANS[1] alone, and no reg
 [[retimed]]
 registers = ["u_solver.last_mask[0]", "u_solver.issue_mask[0]"]
 reason = "bit 0 of both masks is 1 after every load (8'hff shifted right by at most 7), so synthesis replaced the two registers by the constant; they have no reset, and only their unloaded start state differs"
+
+# ============================================================================
+# Seeded faults
+# ============================================================================
+# One-line RTL faults that the mutant draw does not reach, each with the
+# bench run that must reject it
+
+[[fault]]
+patch = "tests/cases/fault_commit_in_flight.patch"
+fails = "bench:run/test=context"
+
+[[fault]]
+patch = "tests/cases/fault_all_positive.patch"
+fails = "bench:run/test=geometry"

@@ -1248,6 +1248,30 @@ module paq_tb;
     commit_outstanding = 1'b0;
     committed = frames[5];
     reg_expect(ADDR_CORE_STATUS, 32'h1, 32'h1);
+
+    // Two commits in back-to-back transfers, then two reads. The first
+    // commit's request and acknowledge each pass a two-stage synchronizer
+    // (specification, section 7.3), so it is still in flight at both reads,
+    // and the second is held.
+    commit_outstanding = 1'b1;
+    @(negedge HCLK);
+    ahb_list.delete();
+    ahb_list.push_back(ahb_item(1'b1, ADDR_COMMIT, 32'h1, 3'd2));
+    ahb_list.push_back(ahb_item(1'b1, ADDR_COMMIT, 32'h1, 3'd2));
+    ahb_list.push_back(ahb_item(1'b0, ADDR_COMMIT, '0, 3'd2));
+    ahb_list.push_back(ahb_item(1'b0, ADDR_COMMIT, '0, 3'd2));
+    ahb_run();
+    foreach (ahb_list[i])
+      if (ahb_list[i].error || ahb_list[i].aborted)
+        fail($sformatf("transfer %0d of the back-to-back commits ended with %s", i,
+                       ahb_list[i].error ? "ERROR" : "a host reset"));
+    for (int i = 2; i < 4; i++)
+      if (ahb_list[i].rdata[1:0] !== 2'b11)
+        fail($sformatf("COMMIT reads %h in transfer %0d after two back-to-back commits, expected in flight and held",
+                       ahb_list[i].rdata, i));
+    poll(ADDR_COMMIT, 32'h3, 32'h0, 400, "back-to-back commits");
+    commit_outstanding = 1'b0;
+    reg_expect(ADDR_CORE_STATUS, 32'h1, 32'h1);
     run_frame(5, tag[3]);
     wait_answered(20000);
 
@@ -1640,11 +1664,12 @@ module paq_tb;
     expect_idle_status();
   endtask
 
-  // frame geometry at full rate, no-fit frames
+  // frame geometry at full rate, no-fit frames, and frame 42, which fits
+  // although its last pass sums positive, since pass 6 summed negative
   task automatic test_geometry();
     watchdog = 200000;
     power_on();
-    run_frames({20, 21, 23, 24, 25, 22, 21});
+    run_frames({20, 21, 23, 24, 25, 22, 21, 42});
     wait_answered(100000);
     check_ring();
     expect_idle_status();

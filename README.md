@@ -89,7 +89,9 @@ sign-off drop analysis, and the size by unit of the release RTL.
 Closed: the specification, the bit-exact reference model, the full RTL at
 LANES = 4, the top-level bench (all runs pass on the RTL, the mutant check
 catches 30 of 30 over all modules and 17 of 20 in control logic, and
-coverage reaches 99.66% of lines and 99.70% of branches in r17's sign-off),
+coverage reaches 99.66% of lines and 99.70% of branches in r17's sign-off;
+the sign-off's faults check plants two seeded one-line RTL faults, which the
+context and geometry runs reject, run r18),
 the seven-layer technology set-up, the floorplan, scan insertion in eight
 chains, the clock trees, global and detailed routing, the power grid within
 the drop limit, the ECO stages, the hand-off views (with and without the
@@ -135,7 +137,7 @@ judged in the whole run as well.
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `rtl/` | Verilog of every unit, one module per file; `rtl/macros/` holds the SRAM models and the clock-gate cell model |
 | `model/` | bit-exact Python reference model |
-| `tb/`, `tests/` | top-level testbench, model tests, the case generator and its generated cases, scan flush and four-state reset simulations, the solver mask check |
+| `tb/`, `tests/` | top-level testbench, model tests, the case generator and its generated cases, scan flush and four-state reset simulations, the solver mask check, the seeded RTL faults (patches in `tests/cases`) of the sign-off's faults check |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, seven-layer technology generator, floorplan check, physical checks (`flow/checks/`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list (`signoff/pending`, one row since run r17) |
@@ -158,7 +160,7 @@ only pytest and, where the Python in use lacks it, the klayout module.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the proof of the carry-save contrast denominator (`make test-equiv`: the RTL block against its one-line reference, and a seeded fault that it must reject), the four-state reset simulation on the RTL and on two seeded reset faults that it must reject (`make test-reset`), the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,mutants,coverage` (goals are judged by the whole run only) beside the solver mask check (`make test-retimed`) and the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
+| `make test` | the test command: model tests, the proof of the carry-save contrast denominator (`make test-equiv`: the RTL block against its one-line reference, and a seeded fault that it must reject), the four-state reset simulation on the RTL and on two seeded reset faults that it must reject (`make test-reset`), the physical checks on their own cases, then `signoff run signoff/paq.toml --only lock,design,bench,mutants,coverage,faults` (goals are judged by the whole run only; the faults check plants the two seeded RTL faults of the sign-off configuration, each of which a named bench run must reject) beside the solver mask check (`make test-retimed`) and the flow through global placement (without the placer's timing-driven passes, to keep CI near 20 minutes), `signoff run --early` on that database and the floorplan check |
 | `make signoff` | every result from the committed files (`make flow`, then `make views`), the project's own checks (`make checks`) and the whole sign-off run into `build/signoff/paq`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and `SIGNOFF_ARGS=--release` judges the release bars (the two can't be given together: a release compares its figures with the record) |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, the threshold-voltage ECO, the hold ECO, fill, final report and GDS, each stage from the saved database of the one before |
 | `make eco` | threshold-voltage swaps on the routed block for the last slew, setup and hold misses, with the flow's extraction at both corners; no cell moves and no wire changes (part of `make flow`) |
